@@ -1,0 +1,14 @@
+// Engine parameters
+
+package gs_pkg;
+
+  // write-combining entries in each bank
+  localparam int WCB_ENTRIES = 8;
+
+  // tiles in flight between request and tile beat
+  localparam int TILE_ENTRIES = 6;
+
+  localparam int MAX_VOXELS = 1024;
+  localparam int RULEBOOK_WORDS = 1024;
+
+endpackage

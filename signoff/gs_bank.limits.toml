@@ -1,0 +1,27 @@
+# Feature bank partition: limits from the specification
+kind = "block"
+kit = "asap7"
+cells = 42000
+
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M5"
+top_supply_layer = "M5"
+
+[[timing.clock]]
+name = "clk_core"
+modes = ["func"]
+period_ns = 0.889
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.025]
+
+[power]
+macro_mw.fakeram_256x64 = 1.5
+macro_mw.fakeregfile_128x64 = 1.2

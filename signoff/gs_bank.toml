@@ -1,0 +1,25 @@
+# Feature bank partition
+include = "signoff/gs_bank.limits.toml"
+design = "designs/gs_bank.json"
+patience = 3
+
+[files]
+synth = "build/gs_bank/1_synth.v"
+odb = "build/gs_bank/final.odb"
+gds = "build/gs_bank/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/gs_bank.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gs_bank.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.v"]
