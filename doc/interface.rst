@@ -32,7 +32,7 @@ Parameters and formats
 name                    value    meaning
 ======================  =======  ===================================================
 ``WCB_ENTRIES``         8        write-combining entries in each bank (4 to 16)
-``TILE_ENTRIES``        6        tiles in flight between request and tile beat
+``TILE_ENTRIES``        7        tiles in flight between request and tile beat
 ``MAX_VOXELS``          1024     voxels in a tile
 ``RULEBOOK_WORDS``      1024     words in the four rulebook memories together
 ======================  =======  ===================================================
@@ -72,9 +72,10 @@ Hash table
 An entry is ``{valid, index[9:0], z[8:0], y[8:0], x[8:0]}`` in bits 37:0 of a 2048-word memory.
 Bit 38 is always zero. The home slot of a coordinate is::
 
-    h = (x ^ (y << 2) ^ (z << 4) ^ (z >> 7)) & 0x7ff
+    h = (x ^ (reverse9(y) << 2) ^ (z << 4) ^ (z >> 7)) & 0x7ff
 
-and probing is linear, slot ``(h + n) mod 2048`` for ``n = 0, 1, ...``. An insert stops at the
+where ``reverse9(y)`` is ``y`` with its nine bits in reverse order (bit 0 becomes bit 8). The
+reversal costs only wiring and spreads a compact tile over the whole table, and probing is linear, slot ``(h + n) mod 2048`` for ``n = 0, 1, ...``. An insert stops at the
 first empty slot or at the first slot that holds the same coordinate. In the second case the
 voxel is a duplicate and is dropped: the first voxel with that coordinate owns it, and the
 duplicate's accumulator row receives nothing and drains as zero. A lookup stops at a match
@@ -92,8 +93,8 @@ placed and takes each following offset while the words of the run stay at or bel
 Most tiles have one run. An offset with no pairs takes no words. The number of runs is
 reported in ``RUNS``.
 
-The place pass of a run handles the run's offsets in order. For each offset it walks the slots
-0 to 2047 again and appends one pair for every valid entry whose neighbour at that offset is a
+The place pass of a run handles the run's offsets in order. For each offset with at least one
+pair it walks the slots 0 to 2047 again and appends one pair for every valid entry whose neighbour at that offset is a
 hit. Pairs fill words from pair slot 0 up. Every batch starts on a new word. A rulebook word
 is:
 
@@ -120,7 +121,8 @@ taken when its input bank (``in_index[1:0]``) is not yet used in the tile, becau
 row memory reads one row a cycle, and when its output bank (``out_index[1:0]``) holds fewer
 than two pairs of the tile. A stream pair that is not taken is parked in a free replay slot.
 The stream advances only past pairs that were taken or parked, so a pair for which no slot is
-free stays at the head of the stream. No pair is lost or sent twice.
+free stays at the head of the stream, and no later pair of the stream is looked at in that
+cycle. Once the tile has four rows, no further pair is looked at. No pair is lost or sent twice.
 
 Rows of a tile are filled from row 0 up in the order the pairs were taken, so
 ``arr_tile_mask`` is ``0001``, ``0011``, ``0111`` or ``1111``. Unused rows carry zero data and
@@ -174,8 +176,8 @@ port                            dir  width  meaning
 
 Every transfer on a valid/ready pair happens at an edge where both are high. A valid, once
 raised, stays high with its data unchanged until the transfer. Every array and DMA port is
-registered at the pin. ``arr_tile_ready`` and ``dma_dr_ready`` drive the load enables of their
-port registers directly, so a tile or drain beat that is not taken stays in place and the next
+registered at the pin. ``arr_tile_ready``, ``dma_dr_ready`` and ``dma_rq_ready`` drive the load
+enables of their port registers directly, so a tile or drain beat that is not taken stays in place and the next
 one follows in the cycle after a transfer.
 
 Array interface

@@ -6,7 +6,7 @@ package gs_pkg;
   localparam int WCB_ENTRIES = 8;
 
   // tiles in flight between request and tile beat
-  localparam int TILE_ENTRIES = 6;
+  localparam int TILE_ENTRIES = 7;
 
   localparam int MAX_VOXELS = 1024;
   localparam int RULEBOOK_WORDS = 1024;
