@@ -146,22 +146,23 @@ index at random. Each figure is the mean of eight seeds of the array latency.
 ============  ===========  ========  =======
 TILE_ENTRIES  WCB_ENTRIES  workload  uniform
 ============  ===========  ========  =======
-6             4            1.44      1.29
-6             8            2.63      2.42
-6             12           2.63      2.42
-6             16           2.63      2.42
-7             4            1.44      1.29
-7             8            2.94      2.67
-7             12           3.06      2.82
-7             16           3.06      2.82
+6             4            1.41      1.29
+6             8            2.53      2.42
+6             12           2.53      2.42
+6             16           2.53      2.42
+7             4            1.41      1.29
+7             8            2.84      2.67
+7             12           2.94      2.82
+7             16           2.94      2.82
 ============  ===========  ========  =======
 
 These figures come from ``python3 -m model.rate --tile-entries 6 7``. With six tile entries
 the request rate, not the write-combining buffer, sets the limit above four entries. An entry
 is freed by the tile beat at edge 6, and the registered ``arr_req_ready`` can show that only
-for edge 7, so at most six requests are accepted in seven cycles. A seventh entry removes this
-limit. With four buffer entries the credit loop holds the rate near 1.4 pairs a cycle whatever
-the number of tile entries.
+for edge 7, so at most six requests are accepted in seven cycles. The design therefore has
+seven tile entries. With four buffer entries the credit loop holds the rate near 1.4 pairs a
+cycle whatever the number of tile entries. Eight buffer entries give 2.84 on the workload and
+2.67 on uniform banks, both above the 2.5 pairs a cycle that the specification asks for.
 
 Build and load cycles
 ---------------------
@@ -176,17 +177,17 @@ drain take one beat a cycle.
 phase             workload    faces     overflow
 ================  ==========  ========  =========
 clear             2,048       2,048     2,048
-coordinate load   60,715      32        7,691
-count pass        5,987,056   2,350     555,036
-place pass        6,040,304   14,430    608,284
+coordinate load   3,660       32        630
+count pass        166,477     2,352     10,553
+place pass        219,725     14,430    63,801
 feature loads     488         4         316
 drain             974         16        315
-total             12,091,585  18,880    1,173,690
+total             393,372     18,882    77,663
 ================  ==========  ========  =========
 
-The count and place passes of the workload are far above the 2,048 and 27 times 2,048 slot
-reads of their walks. The home slot is a linear XOR of the coordinate fields with shifts of 0,
-2 and 4, so the low bits of ``x``, ``y`` and ``z`` land on overlapping slot bits. The
-workload's voxels span 69 by 76 by 17 cells, which maps them onto a small set of home slots,
-and linear probing then builds long clusters. An insert reads 61 slots on average and a lookup
-228.
+These figures come from ``python3 -m model.rate`` with ``--coords`` naming each tile's
+coordinate file. A first hash without the bit reversal of ``y`` put the low bits of ``x``, ``y``
+and ``z`` on overlapping slot bits. The workload's voxels span 69 by 76 by 17 cells, so they
+fell on a small set of home slots, an insert read 61 slots on average and a lookup 228, and the
+workload's build took 12.1 million cycles. Reversing ``y`` spreads the same tile over the whole
+table and brings the build to 0.39 million cycles.
