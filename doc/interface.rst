@@ -390,7 +390,8 @@ accepted partial beat.
 ``ctl_clear`` clears the 256 rows in 128 cycles, both halves at once. A drain read and a scatter
 read never meet, because the top drains a bank only while it is idle. A load and a gather never
 meet either, because loads and gathers belong to different phases. If both arrive in one cycle,
-the load is written and the gather reads the old row.
+the load is written, and the gather returns the old contents of the loaded row instead of the
+row it named.
 
 Rules a testbench checks
 ------------------------
