@@ -204,10 +204,13 @@ The outline is fixed at RTL freeze from the measured area of the first synthesis
 Tiles in flight
 ~~~~~~~~~~~~~~~
 
-The array may request a tile every cycle, and a tile leaves six cycles after its request. Six
-tiles can therefore be in flight, so ``TILE_ENTRIES`` is 6 and the request port stays open at
-the full rate. The gather path inside the banks cannot stall, so each entry is reserved when
-its request is accepted.
+The array may request a tile every cycle, and a tile leaves six cycles after its request. An
+entry is freed by the tile beat at edge 6, and the registered ``arr_req_ready`` can show the free
+entry only for the request at edge 7. The loop is therefore seven cycles long, and
+``TILE_ENTRIES`` is 7 so that the request port stays open at the full rate. With six entries the
+port takes six requests in seven cycles, and the reference model's rate on uniform banks falls
+to 2.42 pairs a cycle. The gather path inside the banks cannot stall, so each entry is reserved
+when its request is accepted.
 
 Rulebook capacity
 ~~~~~~~~~~~~~~~~~
@@ -232,8 +235,8 @@ group                                                                   flip-flo
 array port registers (tile 310, partial 1,069, request and readies 3)   1,382
 DMA port registers (request 6, load 258, drain 258, ready and start 2)  524
 ring port registers (``clk_ring``)                                      66
-tile assembler entries (6 x 309)                                        1,854
-drain buffer, issue logic, builder, sequencer, ring registers and       about 3,200
+tile assembler entries (7 x 309)                                        2,163
+drain buffer, issue logic, builder, sequencer, ring registers and       about 2,900
 crossings (estimate)
 total                                                                   about 7,000
 ======================================================================  ===========

@@ -1,0 +1,61 @@
+// Write-combining credit counter
+
+module credit_counter
+  import gs_pkg::WCB_ENTRIES;
+(
+  input  logic       clk,
+  input  logic       rst,
+  input  logic       arr_part_valid,
+  output logic       arr_part_ready,
+  input  logic [3:0] debit_a,
+  input  logic [3:0] debit_b,
+  input  logic [7:0] sc_credit
+);
+
+  localparam int CREDIT_BITS = $clog2(WCB_ENTRIES + 1);
+
+  logic       accept;
+  logic [3:0] room_idle;
+  logic [3:0] room_accept;
+
+  assign accept = arr_part_valid && arr_part_ready;
+
+  // Return credits from the bank and take those of the beat in the port register
+  for (genvar b = 0; b < 4; b++) begin : g_bank
+    logic [CREDIT_BITS-1:0] credit;
+    logic [CREDIT_BITS:0]   credit_next;
+
+    assign credit_next = (CREDIT_BITS+1)'(credit) + (CREDIT_BITS+1)'(sc_credit[2*b +: 2])
+                         - (CREDIT_BITS+1)'(debit_a[b]) - (CREDIT_BITS+1)'(debit_b[b]);
+    assign room_idle[b] = credit_next >= (CREDIT_BITS+1)'(2);
+    assign room_accept[b] = credit_next >= (CREDIT_BITS+1)'(4);
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        credit <= CREDIT_BITS'(WCB_ENTRIES);
+      end else begin
+        credit <= CREDIT_BITS'(credit_next);
+      end
+    end
+
+    // Check the credit range
+    always @(posedge clk) begin
+      if (!rst) begin
+        credit_range : assert (!credit_next[CREDIT_BITS]
+                               && credit_next[CREDIT_BITS-1:0] <= CREDIT_BITS'(WCB_ENTRIES));
+      end
+    end
+  end
+
+  // Charge a beat accepted now as two partials for every bank
+  // Its rows arrive too late in the cycle to be counted before the ready register, and the
+  // exact count is taken one cycle later from the port register.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      arr_part_ready <= 1'b0;
+    end else begin
+      arr_part_ready <= accept ? room_accept == 4'b1111 : room_idle == 4'b1111;
+    end
+  end
+
+endmodule

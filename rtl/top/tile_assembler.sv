@@ -1,0 +1,218 @@
+// Tile assembler
+
+module tile_assembler
+  import gs_pkg::TILE_ENTRIES;
+(
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         scan_en,
+  input  logic         select_valid,
+  input  logic [3:0]   select_bank,
+  input  logic [39:0]  select_out_index,
+  input  logic [11:0]  select_position,
+  input  logic [4:0]   select_offset,
+  input  logic [3:0]   ga_data_valid,
+  input  logic [255:0] ga_data,
+  input  logic [3:0]   tile_group,
+  input  logic         arr_tile_ready,
+  output logic         arr_tile_valid,
+  output logic [255:0] arr_tile_data,
+  output logic [39:0]  arr_tile_index,
+  output logic [3:0]   arr_tile_mask,
+  output logic [4:0]   arr_tile_offset,
+  output logic [3:0]   arr_tile_group,
+  output logic         tile_taken
+);
+
+  // The tile port register is one of the reserved places, so the others are held here.
+  localparam int HELD = TILE_ENTRIES - 1;
+  localparam int POINTER_BITS = $clog2(HELD);
+  localparam int TILE_BITS = 305;
+
+  logic [15:0] row_select;
+  logic [39:0] row_index;
+  logic [3:0]  row_mask;
+
+  logic [4:2]       stage_valid;
+  logic [4:2][15:0] stage_select;
+  logic [4:2][39:0] stage_index;
+  logic [4:2][3:0]  stage_mask;
+  logic [4:2][4:0]  stage_offset;
+
+  logic [255:0]          row_data;
+  logic [TILE_BITS-1:0]  arriving_tile;
+  logic [HELD*TILE_BITS-1:0] held;
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [POINTER_BITS:0]   held_count;
+  logic                  arriving;
+  logic                  have_held;
+  logic                  load;
+  logic [TILE_BITS-1:0]  port_next;
+
+  // Order the rows by the position each pair was taken in
+  always_comb begin
+    logic [7:0] rank;
+    for (int b = 0; b < 4; b++) begin
+      rank[2*b +: 2] = '0;
+      for (int c = 0; c < 4; c++) begin
+        if (c != b && select_bank[c] && select_position[3*c +: 3] < select_position[3*b +: 3]) begin
+          rank[2*b +: 2] = rank[2*b +: 2] + 2'd1;
+        end
+      end
+    end
+    row_index = '0;
+    for (int r = 0; r < 4; r++) begin
+      for (int b = 0; b < 4; b++) begin
+        row_select[4*r+b] = select_bank[b] && rank[2*b +: 2] == 2'(r);
+        row_index[10*r +: 10] = row_index[10*r +: 10]
+                                | ({10{row_select[4*r+b]}} & select_out_index[10*b +: 10]);
+      end
+      row_mask[r] = row_select[4*r +: 4] != '0;
+    end
+  end
+
+  // Carry the tile description alongside the bank read
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage_valid <= '0;
+      stage_select <= '0;
+      stage_index <= '0;
+      stage_mask <= '0;
+      stage_offset <= '0;
+    end else begin
+      stage_valid <= {stage_valid[3:2], select_valid};
+      stage_select <= {stage_select[3:2], row_select};
+      stage_index <= {stage_index[3:2], row_index};
+      stage_mask <= {stage_mask[3:2], row_mask};
+      stage_offset <= {stage_offset[3:2], select_offset};
+    end
+  end
+
+  gather_crossbar u_gather (
+    .select    (stage_select[4]),
+    .bank_data (ga_data),
+    .row_data  (row_data)
+  );
+
+  assign arriving = stage_valid[4];
+  assign arriving_tile = {stage_offset[4], stage_mask[4], stage_index[4], row_data};
+
+  // Load the port register from the oldest held tile, else straight from the crossbar
+  // Every next state is formed for both values of arr_tile_ready, which arrives late and
+  // only picks one of them.
+  logic                  source;
+  logic                  load_wait;
+  logic [POINTER_BITS:0] count_ready;
+  logic [POINTER_BITS:0] count_wait;
+  logic [POINTER_BITS-1:0] write_step;
+  logic [POINTER_BITS-1:0] read_step;
+
+  assign have_held = held_count != '0;
+  assign source = have_held || arriving;
+  assign load_wait = !arr_tile_valid && source;
+  assign load = arr_tile_ready ? source : load_wait;
+  assign tile_taken = arr_tile_valid && arr_tile_ready;
+  assign port_next = have_held ? held[TILE_BITS*read_pointer +: TILE_BITS] : arriving_tile;
+  assign write_step = write_pointer == POINTER_BITS'(HELD - 1) ? '0 : write_pointer + 1'b1;
+  assign read_step = read_pointer == POINTER_BITS'(HELD - 1) ? '0 : read_pointer + 1'b1;
+
+  // Count held tiles for a free and for a full port register
+  always_comb begin
+    count_ready = (have_held && !arriving) ? held_count - 1'b1 : held_count;
+    if (!arr_tile_valid) begin
+      count_wait = count_ready;
+    end else begin
+      count_wait = arriving ? held_count + 1'b1 : held_count;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      held_count <= '0;
+    end else begin
+      if (arriving && (have_held || (arr_tile_valid && !arr_tile_ready))) begin
+        write_pointer <= write_step;
+      end
+      if (have_held && (arr_tile_ready || !arr_tile_valid)) begin
+        read_pointer <= read_step;
+      end
+      held_count <= arr_tile_ready ? count_ready : count_wait;
+    end
+  end
+
+  // Write every arriving tile into the free place at the write pointer
+  // The enable leaves out arr_tile_ready, which is too late for a clock gate, so a tile that
+  // goes straight to the port register is also written here and the pointer stays.
+  for (genvar k = 0; k < HELD; k++) begin : g_held
+    logic                 held_clk;
+    logic [TILE_BITS-1:0] tile;
+
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (rst | (arriving && write_pointer == POINTER_BITS'(k))),
+      .scan_en   (scan_en),
+      .gated_clk (held_clk)
+    );
+
+    always_ff @(posedge held_clk) begin
+      if (rst) begin
+        tile <= '0;
+      end else begin
+        tile <= arriving_tile;
+      end
+    end
+
+    assign held[TILE_BITS*k +: TILE_BITS] = tile;
+  end
+
+  // Register the tile at the pins with arr_tile_ready in the load enable
+  // The enable is a multiplexer and not a clock gate, because a gate would need
+  // arr_tile_ready before the edge at the gate. Reset goes through the enable so that
+  // arr_tile_ready meets only the last multiplexer.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      arr_tile_valid <= 1'b0;
+    end else begin
+      arr_tile_valid <= load || (arr_tile_valid && !arr_tile_ready);
+    end
+  end
+
+  logic port_enable;
+
+  assign port_enable = (arr_tile_ready && source) || load_wait || rst;
+
+  always_ff @(posedge clk) begin
+    if (port_enable) begin
+      if (rst) begin
+        arr_tile_data <= '0;
+        arr_tile_index <= '0;
+        arr_tile_mask <= '0;
+        arr_tile_offset <= '0;
+        arr_tile_group <= '0;
+      end else begin
+        arr_tile_data <= port_next[255:0];
+        arr_tile_index <= port_next[295:256];
+        arr_tile_mask <= port_next[299:296];
+        arr_tile_offset <= port_next[304:300];
+        arr_tile_group <= tile_group;
+      end
+    end
+  end
+
+  // Check the held places, the row order and the bank read timing
+  always @(posedge clk) begin
+    if (!rst) begin
+      held_overflow : assert (!arriving || held_count < (POINTER_BITS+1)'(HELD));
+      held_write : assert (write_pointer == POINTER_BITS'((32'(read_pointer) + 32'(held_count)) % HELD));
+      mask_packed : assert (!arr_tile_valid || arr_tile_mask == 4'b0001 || arr_tile_mask == 4'b0011
+                            || arr_tile_mask == 4'b0111 || arr_tile_mask == 4'b1111);
+      bank_timing : assert (ga_data_valid == (arriving ? (stage_select[4][3:0] | stage_select[4][7:4]
+                                                          | stage_select[4][11:8] | stage_select[4][15:12])
+                                                       : 4'b0000));
+    end
+  end
+
+endmodule
