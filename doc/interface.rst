@@ -375,8 +375,10 @@ Inside the bank a partial enters its port register at edge 1. With the write-com
 empty, a partial goes straight to the read address register at edge 2, the accumulators are
 read at edge 3, the read data is registered at edge 4, the sum is registered at edge 5 and
 written at edge 6. When both ports carry a partial, port a goes first and port b is held in an
-entry and drained one cycle later. Otherwise a partial whose row is already held is added into
-that entry (merged) and any other partial takes a free entry. The buffer drains one entry a
+entry and drained one cycle later. Otherwise a partial whose row is already held in an entry
+that accepts merges is added into that entry (merged), and any other partial takes a free
+entry. A port-b partial with the same row as port a in the same cycle takes an entry of its
+own that accepts no merge, so every row has at most one entry that merges. The buffer drains one entry a
 cycle, oldest first. An entry stops matching in the cycle in which it is chosen for the
 scatter-add, so nothing merges into a leaving entry. Every result between its read and its write,
 and the row written at the edge of the read, is compared with the row being read, and the
