@@ -1,3 +1,336 @@
+Verification
+============
+
+The engine is verified at its ports by one self-checking testbench, ``gs_engine_tb``. It is
+written from the interface specification alone: it plays the systolic array, the L2 DMA channel
+and the register ring master, and it computes the expected accumulators with a reference of its
+own. It never looks inside ``dut``, so the same runs serve the RTL and the netlists. Each run
+prints its progress and ends with ``BENCH PASS`` or ``BENCH FAIL`` and the first fault, and a
+mismatch names the row, channel, expected and actual value.
+
+Testbench
+---------
+
+=========================  ==================  ==============================================================
+file                       unit                job
+=========================  ==================  ==============================================================
+tb/gs_tb_pkg.sv            ``gs_tb_pkg``       weight and feature formulas, hash home slot, the tile and its
+                                               reference results, the port record of the running tile
+tb/reference.sv            ``reference``       pairs, runs, expected accumulators, stream facts and table reads
+                                               of a tile, computed from the coordinates alone
+tb/array_model.sv          ``array_model``     tile requests, tile checks, partial beats after 4 to 16 cycles
+tb/dma_model.sv            ``dma_model``       load requests and beats, ``dma_dr_start``, drain checks
+tb/ring_master.sv          ``ring_master``     ring words, the node's one-cycle answer, register access
+tb/gs_engine_tb.sv         ``gs_engine_tb``    clocks, resets, port rules, the twelve runs, figures
+tb/run_bench.sh                                builds with Verilator into build/bench/ and runs the list
+=========================  ==================  ==============================================================
+
+Compile the package first and the top last. The bench reads tests/cases/workload_coords.hex and
+tests/cases/workload_expected.hex and writes no file.
+
+The array model computes every partial from array-port signals only. With ``k`` =
+``arr_tile_offset`` and ``g`` = ``arr_tile_group``, the weight is
+``W(k, g, co, ci) = ((7k + 11g + 5co + 3ci) mod 13) - 6`` and output channel ``co`` of row ``j``
+is the sum over ``ci`` of ``W`` times signed input channel ``ci`` of tile row ``j``. The beat carries
+the tile's own index and mask. The DMA model answers each request with the beats of the
+interface specification, the coordinates from the tile list and the features
+``feature(g, i, c) = ((37i + 17g + 11c + 5) mod 251) - 125``. Words and rows beyond ``VOXELS``
+carry random data, which the engine must ignore.
+
+The reference looks up the 27 neighbours of every voxel that owns its coordinate (the first
+voxel of a repeated coordinate), treats a neighbour outside 0 to 511 as a miss, and sums the
+weighted features over all offsets and groups. It also cuts the offsets into runs of at most
+1,024 words, rebuilds the hash table with the specified home slot and linear probing, and counts
+the table reads that the specified count and place passes make. For the workload its rows agree
+with tests/cases/workload_expected.hex, which the workload run checks before it starts.
+
+Checks in every run
+~~~~~~~~~~~~~~~~~~~
+
+* Every tile row is a pair of the tile's offset whose data is the input voxel's feature row of
+  the tile's group. The mask is ``0001``, ``0011``, ``0111`` or ``1111``, unused rows are zero, the
+  rows use distinct input banks and at most two rows share an output bank.
+* No pair is sent twice. At the end of the tile every pair of every group has been sent and
+  returned, and every tile beat answers an accepted request.
+* Requests come in the order coordinates, then groups 0 to ``GROUPS-1`` for every run.
+* Every drain row equals the reference, in index order, with ``dma_dr_last`` on the last row only,
+  and no drain beat comes before ``dma_dr_start``.
+* ``STATUS``, ``RUNS``, ``PAIRS`` and ``TILES`` read as expected after the tile.
+* A tile, request or drain beat stays in place until it is taken.
+* From the second ``clk_core`` edge of a core reset, ``arr_req_ready``, ``arr_part_ready``,
+  ``dma_ld_ready``, ``arr_tile_valid``, ``dma_rq_valid`` and ``dma_dr_valid`` are 0. From the second
+  ``clk_ring`` edge of a ring reset, ``ring_out_valid`` is 0.
+* Every ring word leaves exactly one ``clk_ring`` cycle after it arrives, with the hop counted
+  down, the write acknowledged or the read answered, and no other word appears.
+* A partial beat waits at most 20,000 cycles, a load beat as long.
+
+Each tile gets a deadline of four cycles for every table read of the specified build, 64
+cycles for every pair of every group and 50,000 more. Only a hang or a gross slowdown trips it.
+The run then stops, prints its progress and reads ``STATUS`` to name the phase it stopped in.
+
+Running the bench
+-----------------
+
+From the repository root::
+
+    tb/run_bench.sh                  # every run
+    tb/run_bench.sh latency faces    # some runs
+
+The script builds as the sign-off command does (``--binary --timing``, ``--timescale 1ns/1ps``,
+``-O1``, four build threads, override them with ``BENCH_JOBS``), runs each entry with
+``+period_ns=0.889`` last, and prints one line per run with its time and figures. A build takes
+about one minute. Logs are in build/bench/run.NAME.log. ``BENCH_DESIGN`` replaces the RTL file
+list. The kit clock gate ``ICGx1_ASAP7_75t_L`` gets a behavioural model in build/bench/, because
+the sign-off command takes that cell from its Liberty.
+
+The sign-off configuration lists the twelve runs as plusargs ``+test=NAME``, with ``+seed=N``
+optional (default 1).
+
+Runs
+----
+
+Runs that need more than one tile start the next one only when the bench has armed the DMA
+model for it, so a tile that the engine starts on its own is seen as a load request that nobody
+takes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 46 12
+
+   * - run
+     - tile and traffic
+     - checks beyond those of every run
+     - covers
+   * - ``smoke``
+     - 16 voxels in a 3x3x2 box, 1 group
+     - register values after reset and after the tile
+     -
+   * - ``workload``
+     - the lidar tile of tests/cases, 974 voxels, 2 groups; array latency 4 to 16 cycles, every ready high
+     - prints ``pairs_per_cycle``, ``build_cycles``, ``load_cycles`` and ``cycles``
+     - R2, R12
+   * - ``latency``
+     - 12 voxels, 1 group, three tiles: one request at a time and a late ``dma_dr_start``, then one beat held back and returned last (one partial for bank 3, then two partials for bank 3)
+     - prints ``tile_latency_cycles`` and ``partial_latency_cycles``; tile latency at most 11, both partial latencies at most 9
+     - R10, R11, S2
+   * - ``conflict``
+     - 27-voxel cube all in input bank 0, 81 lone voxels, 2 groups
+     - the stream holds 249 windows of four pairs in one bank and 26 batch boundaries; ``PAIRS`` and sums
+     - R3
+   * - ``same_row``
+     - 27-voxel cube, 2 groups; the array collects up to 24 beats and returns them with gaps of 1 to 5 cycles, a beat that shares a row with the last one first
+     - partials to one output row 1, 2, 3, 4 and 5 cycles apart, each seen at least three times
+     - R4
+   * - ``lone``
+     - four 18-voxel clusters, cluster b all in bank b, 1 group; one tile in flight, 20 idle cycles between
+     - ``arr_part_ready`` high within 32 cycles of every beat; at least 150 tiles
+     - R1
+   * - ``backpressure``
+     - 160 voxels at random in an 8x8x6 box, 2 groups; ``arr_tile_ready`` and ``dma_dr_ready`` high 40% of cycles, ``dma_rq_ready`` 50%, load beats offered 70%
+     - tiles, requests and drain beats held in place
+     - R5
+   * - ``overflow``
+     - 315-voxel 5x7x9 box, 2 groups
+     - 6,175 pairs in two runs, ``RUNS`` = 2, every group loaded again for the second run
+     - R6
+   * - ``ring``
+     - register defaults and read-back, read-only and unknown addresses, words for later nodes, eight reads back to back; ``VOXELS`` and ``GROUPS`` written as 0; two ``START`` writes and a ``VOXELS`` write during the tile
+     - ``STATUS`` polled through two tiles: phases move forward, busy matches the phase, the last 20 polls read 0x0102; the first tile has one voxel in one group; exactly one more tile runs, with the later ``VOXELS``
+     - R7
+   * - ``reset_core``
+     - core reset in the coordinate load after 3 ring writes and in gather-scatter after 6, a ring write in the first ring cycle after each, then a whole tile
+     - ``STATUS`` returns to 0x0100 and ``TILES`` to 0; no port moves until ``START``; the last tile uses the ``VOXELS`` written after the reset
+     - R8, S3
+   * - ``reset_ring``
+     - ring reset in gather-scatter after 3 writes and again after 2 more; after the second, ``START`` in the first ring cycle and two writes
+     - a word sent during the reset is dropped; ``VOXELS`` reads 0x0400 in the first ring cycle after it; the running tile keeps its copy and the next one takes the default ``GROUPS``; the held ``START`` runs a third tile with the two later writes
+     - R8, S5
+   * - ``faces``
+     - voxels on all six faces and four corners, one repeated coordinate, 3 groups, two extra beats in each load
+     - 33 pairs, nothing pairs across a face or corner; the repeated voxel drains zero; each group has its own weights
+     - S1, S4
+
+Figures
+~~~~~~~
+
+The workload run measures its rate at the ports. A gather-scatter phase starts at the first
+tile request accepted after a feature load ends, and ends at the last partial beat of a tile
+of that phase. ``pairs_per_cycle`` is the number of partial rows returned in all phases over the
+sum of their lengths in cycles (both ends counted). ``build_cycles`` counts from the end of the
+coordinate load to the first feature request, and from the last partial of a run to the first
+request of the next run. ``load_cycles`` counts every load from its request to its last beat.
+``cycles`` counts the whole tile from the coordinate request to the last drain beat.
+
+The latency run counts edges at the ports. With one request in flight and ``arr_tile_ready``
+high, ``tile_latency_cycles`` is the largest distance from an accepted request to its accepted
+tile. For the partial latency the first tile gives ``dma_dr_start`` only when every partial has
+long been written, which gives ``S`` and ``T0`` for rows 7 and 11. In the next two tiles
+``dma_dr_start`` is high from the start and the array holds back one beat of offset 16 (voxel
+11) or of offset 14 (voxels 3 and 7), returning it at ``P`` once every other beat has been back
+for 64 cycles. The drain beat of row 11 or row 7 then comes at ``T``. ``partial_latency_cycles``
+is the larger of the two values of ``W - P``.
+
+Results
+-------
+
+The runs below were made with ``tb/run_bench.sh`` on the RTL in the working tree after commit
+ce0b815, with the top's files not yet committed. Times are wall-clock seconds of one run on this
+machine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 8 70
+
+   * - run
+     - result
+     - seconds
+     - figures and notes
+   * - ``smoke``
+     - pass
+     - 0.73
+     - tile done at core cycle 34,063
+   * - ``workload``
+     - fail
+     - 41.66
+     - deadline passed at core cycle 2,381,270 in phase 3 (count), ``STATUS`` 0x0131; see below
+   * - ``latency``
+     - pass
+     - 0.53
+     - ``tile_latency_cycles`` 6, ``partial_latency_cycles`` 7 (6 for one partial, 7 for the second partial of bank 3)
+   * - ``conflict``
+     - pass
+     - 1.03
+     - 738 tiles for 848 pairs
+   * - ``same_row``
+     - pass
+     - 0.62
+     - 51, 53, 63, 59 and 72 partials to one row 1 to 5 cycles apart
+   * - ``lone``
+     - pass
+     - 1.01
+     - 415 tiles of 784 pairs
+   * - ``backpressure``
+     - pass
+     - 3.29
+     - 600 tiles of 1,650 pairs
+   * - ``overflow``
+     - pass
+     - 14.75
+     - two runs, 4,288 tiles of 12,350 pairs, 1,087,856 core cycles
+   * - ``ring``
+     - pass
+     - 0.31
+     - 1,206 ``STATUS`` polls, two tile starts seen
+   * - ``reset_core``
+     - pass
+     - 0.94
+     - resets at core cycles 2,217 and 37,967, last tile checked
+   * - ``reset_ring``
+     - pass
+     - 1.19
+     - resets at core cycles 41,160 and 67,888, three tiles checked
+   * - ``faces``
+     - pass
+     - 0.31
+     - 33 pairs, one repeated voxel
+
+The workload fails because the hash table does not use the specified home slot. In
+rtl/top/hash_lane.sv, ``home_slot`` XORs ``y << 2`` where the interface specification, section Hash
+table, XORs ``reverse9(y) << 2``. The lidar tile then forms long probe chains: the reference counts
+388,888 table reads for the specified build and 12.1 million with the unreversed home slot. The
+engine spent about 10.1 million cycles in its build in an earlier run with a longer deadline, so
+it reads about one slot a cycle and only the home slot is wrong. The same fault makes
+``overflow`` take 15 seconds, and the twelve runs take 66 seconds together.
+
+A copy of the RTL with the y field reversed in ``home_slot`` (made in build/bench/ only) passes all
+twelve runs in 15.8 seconds of simulation, well inside the 40 seconds that sign-off allows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 78
+
+   * - run
+     - seconds
+     - figures
+   * - ``workload``
+     - 6.97
+     - ``pairs_per_cycle`` 2.838, ``build_cycles`` 343,878, ``load_cycles`` 6,634, ``cycles`` 355,620 (two phases of 5,816 pairs in 2,043 and 2,055 cycles)
+   * - ``overflow``
+     - 1.08
+     - two runs
+   * - the other ten
+     - 7.75
+     - as in the table above
+
+Checking the checks
+~~~~~~~~~~~~~~~~~~~
+
+Before the RTL existed, the bench was run against a behavioural stand-in of the engine, kept in
+build/bench/ and not in the repository, with one fault switched on at a time. Every fault failed
+at least the run meant for it. Without a fault every run passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - fault
+     - run that fails
+     - first report
+   * - neighbours wrap across a tile face
+     - ``faces``
+     - tile row 0 output 12 has no pair at offset 0
+   * - ``arr_tile_group`` stuck at 0
+     - ``faces`` and seven more
+     - tile row 0 (output 10 offset 4 group 0 input 11) channel 0 expected 36 actual 53
+   * - a stream pair is dropped when no replay slot is free
+     - ``conflict`` and all but ``ring``
+     - drain row 0 channel 0 expected 16 actual 0
+   * - a bypassed partial keeps its credit
+     - ``lone`` and four more
+     - arr_part_ready low for 32 cycles under light traffic
+   * - a partial is lost when its row is written again within three cycles
+     - ``same_row`` and nine more
+     - drain row 0 channel 0 expected -182 actual 284
+   * - a tile beat moves on without ``arr_tile_ready``
+     - ``backpressure``
+     - tile beat changed or withdrawn before arr_tile_ready
+   * - the second run skips the later groups
+     - ``overflow``
+     - drain row 0 channel 0 expected 1668 actual 1652
+   * - ``done`` never reaches the ring
+     - all
+     - STATUS reads 0100, expected 0102
+   * - the ring side keeps its handshake over a core reset
+     - ``reset_core``
+     - engine active without a tile: rq_valid 1
+   * - a ring reset keeps ``VOXELS``
+     - ``ring``, ``reset_ring``
+     - VOXELS reads 0060 in the first ring cycle after the reset
+   * - every accumulator write four cycles late
+     - ``latency``
+     - partial latency 10 and 11, bound 9
+   * - one drain bit flipped
+     - all but ``ring``
+     - drain row 5 channel 0 expected -157 actual -158
+
+What is not covered
+~~~~~~~~~~~~~~~~~~~
+
+* The partial latency rests on the rule that the drain starts a fixed number of cycles after the
+  last ``ctl_idle`` rises. An engine that broke that rule would give a wrong ``W``.
+* A ``START`` written before the ring node sees a core reset released is dropped. When that
+  happens depends on the synchronizers, so the bench writes ``START`` only once ``STATUS`` reads
+  0x0100 again.
+* ``VOXELS`` above 1,024 and ``GROUPS`` above 16 are not run, because a 1,024-voxel tile costs too
+  much time, and the read-back value of such writes is not checked.
+* Loads with fewer beats than needed, ``TILES`` wrapping at 2\ :sup:`16`, and both resets at once
+  are not driven.
+* A partial merged into an entry as it leaves is reached only by chance in ``same_row`` and
+  ``workload``. The ports cannot show whether it happened.
+* Scan mode is held off. Verilator has two states, so the checks for unknown outputs take effect
+  only in the four-state check below.
+* The rates and latencies come from seed 1 only.
+
 Four-state reset check
 ----------------------
 
