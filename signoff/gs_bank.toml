@@ -23,3 +23,12 @@ model = ["rtl/macros/fakeram_256x64.v"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.v"]
+
+# memories of the top, for the engine testbench that tests the partition where it stands
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["rtl/macros/fakeram7_2048x39.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.v"]

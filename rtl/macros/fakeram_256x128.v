@@ -1,0 +1,32 @@
+// Simulation model of fakeram_256x128
+
+module fakeram_256x128 (
+  clk,
+  ce_in,
+  we_in,
+  addr_in,
+  wd_in,
+  rd_out
+);
+
+  input          clk;
+  input          ce_in;
+  input          we_in;
+  input  [7:0]   addr_in;
+  input  [127:0] wd_in;
+  output [127:0] rd_out;
+
+  reg [127:0] mem [0:255];
+  reg [127:0] rd_out;
+
+  // Write the word and return its old contents
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+      rd_out <= mem[addr_in];
+    end
+  end
+
+endmodule

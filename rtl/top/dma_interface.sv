@@ -1,0 +1,167 @@
+// DMA interface
+
+module dma_interface (
+  input  logic          clk,
+  input  logic          rst,
+  input  logic          scan_en,
+
+  // DMA ports
+  output logic          dma_rq_valid,
+  input  logic          dma_rq_ready,
+  output logic          dma_rq_kind,
+  output logic [3:0]    dma_rq_group,
+  input  logic          dma_ld_valid,
+  output logic          dma_ld_ready,
+  input  logic          dma_ld_last,
+  input  logic [255:0]  dma_ld_data,
+  input  logic          dma_dr_start,
+  output logic          dma_dr_valid,
+  input  logic          dma_dr_ready,
+  output logic          dma_dr_last,
+  output logic [255:0]  dma_dr_data,
+
+  // sequencer
+  input  logic          load_start,
+  input  logic          load_kind,
+  input  logic [3:0]    load_group,
+  input  logic [10:0]   tile_voxels,
+  output logic          load_busy,
+  output logic          drain_request_seen,
+  input  logic          drain_start,
+  output logic          drain_busy,
+
+  // hash table inserts
+  output logic          insert_valid,
+  output logic [26:0]   insert_coord,
+  output logic [9:0]    insert_index,
+  input  logic          insert_ready,
+
+  // banks
+  output logic [3:0]    ld_valid,
+  output logic [31:0]   ld_row,
+  output logic [255:0]  ld_data,
+  output logic [3:0]    dr_req,
+  output logic [31:0]   dr_row,
+  input  logic [3:0]    dr_valid,
+  input  logic [1023:0] dr_data
+);
+
+  // request channel
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      dma_rq_valid <= 1'b0;
+      dma_rq_kind  <= 1'b0;
+      dma_rq_group <= '0;
+    end else if (load_start) begin
+      dma_rq_valid <= 1'b1;
+      dma_rq_kind  <= load_kind;
+      dma_rq_group <= load_group;
+    end else if (dma_rq_ready) begin
+      dma_rq_valid <= 1'b0;
+    end
+  end
+
+  // load port
+  logic         accept;
+  logic         load_open;
+  logic         beat_held;
+  logic         beat_done;
+  logic [8:0]   beat_count;
+  logic [8:0]   beat_number;
+  logic [255:0] beat_data;
+  logic [2:0]   word_slot;
+  logic [11:0]  voxel_index;
+  logic [3:0]   row_fits;
+  logic         open_next;
+  logic         held_next;
+  logic [7:0]   load_row;
+
+  assign accept = dma_ld_valid && dma_ld_ready;
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      row_fits[j] = ({beat_count, 2'(j)} < tile_voxels);
+    end
+  end
+
+  // coordinate words of the held beat, one a cycle
+  assign voxel_index  = {beat_number, word_slot};
+  assign insert_valid = beat_held && (voxel_index < {1'b0, tile_voxels});
+  assign insert_coord = beat_data[32 * word_slot +: 27];
+  assign insert_index = voxel_index[9:0];
+  assign beat_done    = beat_held && (word_slot == 3'd7) && (insert_ready || !insert_valid);
+
+  assign open_next = load_start || (load_open && !(accept && dma_ld_last));
+  assign held_next = (accept && !dma_rq_kind) || (beat_held && !beat_done);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      load_open    <= 1'b0;
+      dma_ld_ready <= 1'b0;
+      beat_held    <= 1'b0;
+      beat_count   <= '0;
+      beat_number  <= '0;
+      beat_data    <= '0;
+      word_slot    <= '0;
+      ld_valid     <= '0;
+      load_row     <= '0;
+    end else begin
+      load_open    <= open_next;
+      dma_ld_ready <= open_next && !(held_next && !dma_rq_kind);
+      beat_held    <= held_next;
+      if (load_start) begin
+        beat_count <= '0;
+      end else if (accept && beat_count != 9'h1ff) begin
+        beat_count <= beat_count + 9'd1;
+      end
+      if (accept) begin
+        beat_number <= beat_count;
+        beat_data   <= dma_ld_data;
+        word_slot   <= '0;
+      end else if (beat_held && (insert_ready || !insert_valid)) begin
+        word_slot <= word_slot + 3'd1;
+      end
+      ld_valid <= {4{accept && dma_rq_kind}} & row_fits;
+      load_row <= beat_count[7:0];
+    end
+  end
+
+  assign ld_row  = {4{load_row}};
+  assign ld_data = beat_data;
+
+  assign load_busy = load_start || dma_rq_valid || load_open || beat_held || (ld_valid != 4'd0);
+
+  // drain
+  logic       drain_start_q;
+  logic [7:0] drain_row;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drain_start_q <= 1'b0;
+    end else begin
+      drain_start_q <= dma_dr_start;
+    end
+  end
+
+  assign drain_request_seen = drain_start_q;
+
+  drain_buffer u_drain (
+    .clk          (clk),
+    .rst          (rst),
+    .scan_en      (scan_en),
+    .start        (drain_start),
+    .voxels       (tile_voxels),
+    .busy         (drain_busy),
+    .dr_req       (dr_req),
+    .dr_row       (drain_row),
+    .dr_valid     (dr_valid),
+    .dr_data      (dr_data),
+    .dma_dr_valid (dma_dr_valid),
+    .dma_dr_ready (dma_dr_ready),
+    .dma_dr_last  (dma_dr_last),
+    .dma_dr_data  (dma_dr_data)
+  );
+
+  assign dr_row = {4{drain_row}};
+
+endmodule

@@ -1,0 +1,151 @@
+// Accumulator drain
+
+module drain_buffer (
+  input  logic          clk,
+  input  logic          rst,
+  input  logic          scan_en,
+
+  input  logic          start,
+  input  logic [10:0]   voxels,
+  output logic          busy,
+
+  // banks
+  output logic [3:0]    dr_req,
+  output logic [7:0]    dr_row,
+  input  logic [3:0]    dr_valid,
+  input  logic [1023:0] dr_data,
+
+  // DMA drain port
+  output logic          dma_dr_valid,
+  input  logic          dma_dr_ready,
+  output logic          dma_dr_last,
+  output logic [255:0]  dma_dr_data
+);
+
+  // Rows in flight from a request to the port register: one bank read of five
+  // cycles, so five places keep one beat a cycle.
+  localparam int DEPTH = 5;
+
+  logic         active;
+  logic [10:0]  request_index;
+  logic [10:0]  sent_index;
+  logic [2:0]   reserved;
+  logic [2:0]   stored;
+  logic [2:0]   write_slot;
+  logic [2:0]   read_slot;
+  logic [255:0] entry [DEPTH];
+
+  // first mux level: the one bank that returns a row
+  logic         arrival;
+  logic [255:0] arrival_data;
+
+  always_comb begin
+    arrival_data = '0;
+    for (int k = 0; k < 4; k++) begin
+      arrival_data = arrival_data | ({256{dr_valid[k]}} & dr_data[256 * k +: 256]);
+    end
+  end
+
+  assign arrival = |dr_valid;
+
+  // second mux level: the oldest stored row, or the arriving row when none is stored
+  logic port_load;
+  logic take_stored;
+  logic take_arrival;
+  logic release_row;
+  logic store;
+  logic request;
+
+  assign port_load    = !dma_dr_valid || dma_dr_ready;
+  assign take_stored  = port_load && (stored != 3'd0);
+  assign take_arrival = port_load && (stored == 3'd0) && arrival;
+  assign release_row  = take_stored || take_arrival;
+  assign store        = arrival && !take_arrival;
+
+  // Ask a bank for a row only when a place is reserved for it
+  assign request = active && (request_index < voxels) &&
+                   ((reserved < 3'(DEPTH)) || release_row);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      active        <= 1'b0;
+      request_index <= '0;
+      sent_index    <= '0;
+      reserved      <= '0;
+      stored        <= '0;
+      write_slot    <= '0;
+      read_slot     <= '0;
+      dr_req        <= '0;
+      dr_row        <= '0;
+    end else begin
+      if (start) begin
+        active        <= 1'b1;
+        request_index <= '0;
+        sent_index    <= '0;
+      end else if (dma_dr_valid && dma_dr_ready && dma_dr_last) begin
+        active <= 1'b0;
+      end
+      if (request) begin
+        request_index <= request_index + 11'd1;
+      end
+      if (release_row) begin
+        sent_index <= sent_index + 11'd1;
+      end
+      reserved <= reserved + {2'd0, request} - {2'd0, release_row};
+      stored   <= stored + {2'd0, store} - {2'd0, take_stored};
+      if (store) begin
+        write_slot <= (write_slot == 3'(DEPTH - 1)) ? 3'd0 : write_slot + 3'd1;
+      end
+      if (take_stored) begin
+        read_slot <= (read_slot == 3'(DEPTH - 1)) ? 3'd0 : read_slot + 3'd1;
+      end
+      for (int k = 0; k < 4; k++) begin
+        dr_req[k] <= request && (request_index[1:0] == 2'(k));
+      end
+      dr_row <= request_index[9:2];
+    end
+  end
+
+  // stored rows, each entry gated by its own write
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic         gated_clk;
+    logic [255:0] row;
+
+    clock_gate u_clock_gate (
+      .clk       (clk),
+      .enable    (rst || (store && write_slot == 3'(e))),
+      .scan_en   (scan_en),
+      .gated_clk (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      if (rst) begin
+        row <= '0;
+      end else begin
+        row <= arrival_data;
+      end
+    end
+
+    assign entry[e] = row;
+  end
+
+  // The DMA ready drives the load enable of the port register directly
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      dma_dr_valid <= 1'b0;
+      dma_dr_last  <= 1'b0;
+      dma_dr_data  <= '0;
+    end else if (port_load) begin
+      dma_dr_valid <= release_row;
+      dma_dr_last  <= release_row && (sent_index == voxels - 11'd1);
+      dma_dr_data  <= take_stored ? entry[read_slot] : arrival_data;
+    end
+  end
+
+  assign busy = start || active;
+
+  // a row never arrives without a reserved place
+  drain_overrun: assert property (@(posedge clk) disable iff (rst)
+    !(store && stored == 3'(DEPTH)));
+
+endmodule
