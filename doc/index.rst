@@ -15,5 +15,6 @@ partial rows that come back into its accumulators.
    verification
    floorplan
    constraints
+   scan
    integration
    design_review
