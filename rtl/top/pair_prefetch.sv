@@ -49,7 +49,13 @@ module pair_prefetch (
       memory = 2'(word);
       if (running && word < words && !reserved[memory]) begin
         read_next[memory] = 1'b1;
-        address_next[8*memory +: 8] = 8'(word >> 2);
+        // Select the address field by comparison. A variable part-select as the target comes back
+        // from Yosys as a select with a negative base, which Verilator reads as all unknown.
+        for (int m = 0; m < 4; m++) begin
+          if (memory == 2'(m)) begin
+            address_next[8*m +: 8] = 8'(word >> 2);
+          end
+        end
         read_count = read_count + 3'd1;
       end else begin
         running = 1'b0;

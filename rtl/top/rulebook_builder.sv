@@ -326,7 +326,13 @@ module rulebook_builder (
           word_pointer[l] <= word_pointer[l] + 10'd1;
         end else if (state == PLACE_WAIT && hit_valid[l]) begin
           fill[l] <= fill[l] + 3'd1;
-          partial[l][20 * fill[l] +: 20] <= hit_pair[20 * l +: 20];
+          // Select the slot by comparison. A variable part-select as the target comes back from
+          // Yosys as a select with a negative base, which Verilator reads as all unknown.
+          for (int s = 0; s < 5; s++) begin
+            if (fill[l] == 3'(s)) begin
+              partial[l][20 * s +: 20] <= hit_pair[20 * l +: 20];
+            end
+          end
         end
       end
     end
