@@ -55,36 +55,40 @@ module hash_lane (
   logic [4:0]  active_offset;
   logic [9:0]  active_out;
 
-  // split the offset into its three digits
+  // Keep the offset also as three digits, counted beside it, so that the neighbour
+  // address does not wait for a division by 3 and 9.
   logic [1:0] digit_x;
   logic [1:0] digit_y;
   logic [1:0] digit_z;
-  logic [4:0] rest_z;
+  logic [1:0] first_x;
+  logic [1:0] first_y;
+  logic [1:0] first_z;
+  logic [4:0] first_rest;
 
   always_comb begin
-    if (offset_q >= 5'd18) begin
-      digit_z = 2'd2;
-      rest_z  = offset_q - 5'd18;
-    end else if (offset_q >= 5'd9) begin
-      digit_z = 2'd1;
-      rest_z  = offset_q - 5'd9;
+    if (offset_first >= 5'd18) begin
+      first_z    = 2'd2;
+      first_rest = offset_first - 5'd18;
+    end else if (offset_first >= 5'd9) begin
+      first_z    = 2'd1;
+      first_rest = offset_first - 5'd9;
     end else begin
-      digit_z = 2'd0;
-      rest_z  = offset_q;
+      first_z    = 2'd0;
+      first_rest = offset_first;
     end
-    if (rest_z >= 5'd6) begin
-      digit_y = 2'd2;
-      digit_x = 2'(rest_z - 5'd6);
-    end else if (rest_z >= 5'd3) begin
-      digit_y = 2'd1;
-      digit_x = 2'(rest_z - 5'd3);
+    if (first_rest >= 5'd6) begin
+      first_y = 2'd2;
+      first_x = 2'(first_rest - 5'd6);
+    end else if (first_rest >= 5'd3) begin
+      first_y = 2'd1;
+      first_x = 2'(first_rest - 5'd3);
     end else begin
-      digit_y = 2'd0;
-      digit_x = rest_z[1:0];
+      first_y = 2'd0;
+      first_x = first_rest[1:0];
     end
   end
 
-  // step one axis by -1, 0 or +1; bit 9 flags a tile face
+  // step one axis by -1, 0 or +1, with bit 9 set outside the tile
   function automatic logic [9:0] step_axis(input logic [8:0] value, input logic [1:0] digit);
     logic [9:0] result;
     case (digit)
@@ -95,22 +99,12 @@ module hash_lane (
     return result;
   endfunction
 
-  function automatic logic [10:0] home_slot(input logic [26:0] key);
-    logic [8:0] x;
-    logic [8:0] y;
-    logic [8:0] z;
-    x = key[8:0];
-    y = key[17:9];
-    z = key[26:18];
-    // y enters bit-reversed so that compact tiles spread over the whole table
-    return {2'b00, x} ^ {y[0], y[1], y[2], y[3], y[4], y[5], y[6], y[7], y[8], 2'b00} ^ {z[6:0], 4'b0000} ^ {9'd0, z[8:7]};
-  endfunction
-
   logic [9:0]  near_x;
   logic [9:0]  near_y;
   logic [9:0]  near_z;
   logic        outside;
   logic [26:0] near_key;
+  logic [10:0] near_home;
   logic        centre;
   logic        prepare;
   logic        last_offset;
@@ -119,8 +113,20 @@ module hash_lane (
   assign near_y   = step_axis(entry_q[17:9], digit_y);
   assign near_z   = step_axis(entry_q[26:18], digit_z);
   assign outside  = near_x[9] | near_y[9] | near_z[9];
-  assign near_key = insert_mode ? entry_q[26:0] : {near_z[8:0], near_y[8:0], near_x[8:0]};
+  assign near_key = {near_z[8:0], near_y[8:0], near_x[8:0]};
   assign centre   = !insert_mode && (offset_q == CENTRE);
+
+  // form the home slot x ^ (reverse9(y) << 2) ^ (z << 4) ^ (z >> 7)
+  logic [8:0] near_y_reversed;
+
+  always_comb begin
+    for (int b = 0; b < 9; b++) begin
+      near_y_reversed[b] = near_key[17 - b];
+    end
+  end
+
+  assign near_home = {2'b00, near_key[8:0]} ^ {near_y_reversed, 2'b00} ^
+                     {near_key[24:18], 4'b0000} ^ {9'd0, near_key[26:25]};
 
   // prepare one offset a cycle while the prepared register is free
   assign prepare     = entry_held && !prepared_valid;
@@ -143,6 +149,7 @@ module hash_lane (
   assign return_access     = returning && (!resolve || insert_write || (prepared_valid && !yield_slot));
   assign return_write      = insert_write;
   assign return_write_data = {2'b01, active_out, active_key};
+
   always_comb begin
     if (!resolve) begin
       return_address = active_slot + 11'd1;
@@ -156,24 +163,37 @@ module hash_lane (
   assign request         = prepared_valid && !active_valid;
   assign request_address = prepared_home;
 
-  // entry register
+  // hold the entry being expanded
   always_ff @(posedge clk) begin
     if (rst) begin
       entry_held <= 1'b0;
       entry_q    <= '0;
       offset_q   <= '0;
+      digit_x    <= '0;
+      digit_y    <= '0;
+      digit_z    <= '0;
     end else if (entry_ready && entry_valid) begin
       entry_held <= 1'b1;
       entry_q    <= entry;
       offset_q   <= insert_mode ? CENTRE : offset_first;
+      digit_x    <= insert_mode ? 2'd1 : first_x;
+      digit_y    <= insert_mode ? 2'd1 : first_y;
+      digit_z    <= insert_mode ? 2'd1 : first_z;
     end else if (prepare && last_offset) begin
       entry_held <= 1'b0;
     end else if (prepare) begin
       offset_q <= offset_q + 5'd1;
+      digit_x  <= (digit_x == 2'd2) ? 2'd0 : digit_x + 2'd1;
+      if (digit_x == 2'd2) begin
+        digit_y <= (digit_y == 2'd2) ? 2'd0 : digit_y + 2'd1;
+        if (digit_y == 2'd2) begin
+          digit_z <= digit_z + 2'd1;
+        end
+      end
     end
   end
 
-  // prepared register
+  // hold the next lookup
   always_ff @(posedge clk) begin
     if (rst) begin
       prepared_valid  <= 1'b0;
@@ -181,10 +201,10 @@ module hash_lane (
       prepared_home   <= '0;
       prepared_offset <= '0;
       prepared_out    <= '0;
-    end else if (prepare && !centre && (insert_mode || !outside)) begin
+    end else if (prepare && !centre && !outside) begin
       prepared_valid  <= 1'b1;
       prepared_key    <= near_key;
-      prepared_home   <= home_slot(near_key);
+      prepared_home   <= near_home;
       prepared_offset <= offset_q;
       prepared_out    <= entry_q[36:27];
     end else if (issue_prepared) begin
@@ -192,7 +212,7 @@ module hash_lane (
     end
   end
 
-  // lookup in flight
+  // track the lookup in flight
   always_ff @(posedge clk) begin
     if (rst) begin
       active_valid  <= 1'b0;
@@ -213,7 +233,7 @@ module hash_lane (
     end
   end
 
-  // hits: the centre offset needs no probe
+  // report hits, those of the centre offset without a probe
   always_ff @(posedge clk) begin
     if (rst) begin
       hit_valid  <= 1'b0;
