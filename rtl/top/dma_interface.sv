@@ -46,7 +46,7 @@ module dma_interface (
   input  logic [1023:0] dr_data
 );
 
-  // request channel
+  // hold each load request until it is taken
   always_ff @(posedge clk) begin
     if (rst) begin
       dma_rq_valid <= 1'b0;
@@ -61,7 +61,7 @@ module dma_interface (
     end
   end
 
-  // load port
+  // accept load beats
   logic         accept;
   logic         load_open;
   logic         beat_held;
@@ -131,7 +131,7 @@ module dma_interface (
 
   assign load_busy = load_start || dma_rq_valid || load_open || beat_held || (ld_valid != 4'd0);
 
-  // drain
+  // sample the drain start at the pin
   logic       drain_start_q;
   logic [7:0] drain_row;
 

@@ -22,8 +22,8 @@ module drain_buffer (
   output logic [255:0]  dma_dr_data
 );
 
-  // Rows in flight from a request to the port register: one bank read of five
-  // cycles, so five places keep one beat a cycle.
+  // A row takes five cycles from its request to the port register, so five places
+  // keep one beat a cycle.
   localparam int DEPTH = 5;
 
   logic         active;
@@ -35,7 +35,7 @@ module drain_buffer (
   logic [2:0]   read_slot;
   logic [255:0] entry [DEPTH];
 
-  // first mux level: the one bank that returns a row
+  // select the one bank that returns a row
   logic         arrival;
   logic [255:0] arrival_data;
 
@@ -48,7 +48,7 @@ module drain_buffer (
 
   assign arrival = |dr_valid;
 
-  // second mux level: the oldest stored row, or the arriving row when none is stored
+  // select the oldest stored row, or the arriving row when none is stored
   logic port_load;
   logic take_stored;
   logic take_arrival;
@@ -106,7 +106,7 @@ module drain_buffer (
     end
   end
 
-  // stored rows, each entry gated by its own write
+  // keep stored rows, each entry gated by its own write
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
     logic         gated_clk;
     logic [255:0] row;
@@ -144,7 +144,7 @@ module drain_buffer (
 
   assign busy = start || active;
 
-  // a row never arrives without a reserved place
+  // check that no row arrives without a reserved place
   drain_overrun: assert property (@(posedge clk) disable iff (rst)
     !(store && stored == 3'(DEPTH)));
 

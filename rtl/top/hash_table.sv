@@ -68,7 +68,7 @@ module hash_table (
     end
   end
 
-  // clear sequence
+  // clear every slot
   logic        clear_active;
   logic [10:0] clear_slot;
 
@@ -226,8 +226,8 @@ module hash_table (
     .hit_pair          (hit_pair[39:20])
   );
 
-  // Choose the access of this cycle. A lane owns the cycle in which its data returns,
-  // so its next probe goes out at once; a slot it leaves unused goes to the walker.
+  // Choose the access of this cycle. A lane owns the cycle in which its data returns, so
+  // its next probe goes out at once. A cycle that the lane leaves unused goes to the walker.
   always_comb begin
     memory_enable     = 1'b0;
     memory_write      = 1'b0;
@@ -283,7 +283,7 @@ module hash_table (
     end
   end
 
-  // walker and queue pointers
+  // advance the walker and the queue pointers
   always_ff @(posedge clk) begin
     if (rst) begin
       walk_slot   <= '0;
@@ -327,11 +327,11 @@ module hash_table (
   assign busy = clear_start || clear_active || search_start || search_active ||
                 lane0_busy || lane1_busy;
 
-  // bit 38 of every entry stays zero
+  // check that bit 38 stays zero
   spare_bit_zero: assert property (@(posedge clk) disable iff (rst)
     !(owner_macro != OWNER_NONE && memory_read_data[38]));
 
-  // lane 1 never inserts
+  // check that lane 1 never writes
   lane1_reads_only: assert property (@(posedge clk) disable iff (rst)
     !(lane1_returning && lane1_write));
 

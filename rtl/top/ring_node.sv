@@ -53,7 +53,7 @@ module ring_node (
                           (address == ADDR_CTRL || address == ADDR_VOXELS || address == ADDR_GROUPS);
   assign start_write    = write_here && (address == ADDR_CTRL) && data[0];
 
-  // configuration registers
+  // write the configuration registers
   logic gated_clk;
   logic write_voxels;
   logic write_groups;
@@ -82,7 +82,7 @@ module ring_node (
     end
   end
 
-  // read data
+  // select the read data
   always_comb begin
     case (address)
       ADDR_VOXELS: read_value = {5'd0, voxels};

@@ -338,8 +338,8 @@ module rulebook_builder (
     end
   end
 
-  // Lane 0 writes a finished word at once. Lane 1 parks its word for a cycle when
-  // both finish together; words of one lane finish at least six cycles apart.
+  // Lane 0 writes a finished word at once. Lane 1 parks its word and writes it in the
+  // next cycle without a lane 0 write. Words of one lane finish at least six cycles apart.
   logic         direct_write;
   logic [127:0] direct_word;
 
@@ -405,7 +405,7 @@ module rulebook_builder (
 
   assign busy = count_start || place_start || (state != IDLE);
 
-  // lane 1 never finishes a word while its previous one waits
+  // check that a parked word is written before the next one
   word_overrun: assert property (@(posedge clk) disable iff (rst)
     !((builder_complete[1] || builder_flush[1]) && pending_valid && !pending_written));
 

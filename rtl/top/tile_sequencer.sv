@@ -88,7 +88,7 @@ module tile_sequencer (
   assign drain_ready = ((phase == WAIT_DRAIN) || final_gather_end) &&
                        (drain_seen || drain_request_seen) && gs_done && (bank_idle == 4'hf);
 
-  // configuration and held start
+  // take transfers and hold one start
   always_ff @(posedge clk) begin
     if (rst) begin
       configured <= 1'b0;
@@ -105,7 +105,7 @@ module tile_sequencer (
     end
   end
 
-  // phases of one tile
+  // step through the phases of a tile
   always_ff @(posedge clk) begin
     if (rst) begin
       phase         <= IDLE;
