@@ -1,0 +1,311 @@
+Floorplan and flow
+==================
+
+The engine is built in two levels. The feature bank ``gs_bank`` is placed once as a hardened
+partition, and the top ``gs_engine`` places four copies of it in a row beside its own logic and
+macros. Both levels are built by the project's own Yosys and OpenROAD scripts in ``flow/``, one
+script for each stage, and every stage writes a database that the next one reads.
+
+Running the flow
+----------------
+
+You run the flow with make from the project's root. Each target runs the stages before it.
+
+========================  ==================================================================
+target                    what it builds
+========================  ==================================================================
+``bank-synth``            ``build/gs_bank/1_synth.v``, and the cell count line
+``bank-floorplan``        ``2_floorplan.odb``: outline, macros, taps and pins
+``bank-pdn``              ``3_pdn.odb``: power grid
+``bank-place``            ``4_place.odb``: placed and repaired at the slow corner
+``bank-grt``              ``5_grt.odb``: global route
+``bank-abstract``         ``views/gs_bank.lef`` and ``views/gs_bank_SS.lib``, ``_FF.lib``,
+                          ``_TT.lib`` for the top
+``bank-check``            the floorplan and settings check on the placed partition
+``top-synth`` to          the same stages for ``build/gs_engine``, with the partition read
+``top-grt``               as a black box from its views
+``top-check``             the floorplan and settings check on the placed top
+``flow-ci``               the partition through placement, then ``bank-check``
+========================  ==================================================================
+
+``THREADS`` (default 4) sets ``set_thread_count`` in every OpenROAD stage, so that a run repeats
+exactly. ``BANK_JSON`` and ``TOP_JSON`` name the design files whose ``files`` list is
+synthesized. ``BANK_DIR`` and ``TOP_DIR`` move the build, and ``BANK_FUNC_SDC`` replaces the
+partition's functional SDC, which is how you try a changed constraint without touching the
+committed one.
+
+A stage reruns only when the content of one of its inputs changed: its script, the common
+settings, the RTL, the SDC files or the database before it. The runner ``flow/stage.py`` hashes
+them and keeps the hash beside the stage's database, because the file dates of a fresh checkout
+mean nothing. A stage whose inputs are unchanged prints its summary lines again and stops.
+Each stage writes its log to ``build/LEVEL/logs`` and its reports to ``build/LEVEL/reports``.
+
+Synthesis
+---------
+
+Synthesis reads the RTL with ``read_slang`` and the cells and macros as black boxes from their
+slow-corner (SS) Liberty. The models in ``rtl/macros`` are never synthesized. Flops map to the
+LVT library only, and logic maps to LVT and SLVT. Adders use a Kogge-Stone carry network and
+ABC maps for delay at the core period. The following cells are never used, because they have no
+scan twin, are latches, or are too weak for the routing: ``DFFHQx4``, ``DFFLQx4``,
+``DFFASRHQNx1``, ``DHLx*``, ``DLLx*``, ``SDF*``, ``ICG*``, ``*xp*`` and ``*x1p*``. The
+asynchronous ``DFFASRHQNx1`` is mapped inside ``reset_sync`` alone, and synthesis stops if any
+other module holds a flop with an asynchronous reset.
+
+Flops keep the names of their registers (``splitnets`` and ``rename -wire`` before flop mapping),
+so that equivalence proofs can match them. The summary line has the counts that the targets
+need. ``logic_cells`` leaves out buffers and ties, as sign-off counts it.
+
+::
+
+   SYNTH gs_bank cells=20871 logic_cells=19043 buffers=1826 ties=2 flops=4716 slvt=3277 slvt_pct=15.7 macros=9
+
+Partition
+---------
+
+Outline
+~~~~~~~
+
+The partition's height is set by its accumulator columns: four ``fakeregfile_128x64`` of
+33.6 um make 134.4 um, and a strip of at least 5 um above them holds the north port registers.
+Rounded up to 2.16 um (8 rows and 45 M4 tracks), the core is 140.4 um tall. Two rows of margin
+north and south keep the edge rails inside the die, so the die is 141.48 um tall.
+
+The width brings the cells and macros to 54% of the core, which is how sign-off measures
+utilization (cells, taps and macros over the core):
+
+============================  ==================
+item                          value
+============================  ==================
+standard cells, synthesized   3,169 um\ :sup:`2`
+macros (8 + 1)                2,949 um\ :sup:`2`
+core at 54%                   11,330 um\ :sup:`2`
+width, 11,330 / 140.4         80.70 um
+width on the 0.432 um step    80.784 um
+utilization                   53.9%
+============================  ==================
+
+The 0.432 um step is a whole number of sites (0.054 um) and of M3 and M5 tracks, so that the
+partition's pins stay on the top's tracks.
+
+Macros
+~~~~~~
+
+The macros are found by their cell names, and the accumulators are sorted by instance name, so
+that ``pair[m].u_lower`` and ``pair[m].u_upper`` make channel-pair slice m.
+
+=====================  =============  ===========  ===============================================
+macro                  place          orientation  reason
+=====================  =============  ===========  ===============================================
+``pair[m].u_lower``    west edge,     MY           pins face east, toward slice m
+                       row m
+``pair[m].u_upper``    east edge,     R0           pins face west, toward slice m
+                       row m
+``u_rows``             north edge,    R0           pins face the gather pins on its west side
+                       centred
+=====================  =============  ===========  ===============================================
+
+Slice 0 is at the south edge, and each slice's scatter-add logic is placed between its two
+macros by its connections. The columns stand flush with the core's west and east edges and with
+its south edge, so that no short row lies beside a macro. Every macro origin is on the M4 pitch
+(0.048 um), which puts its M4 pins on tracks.
+
+Rows are cut 2 um beside each macro and 1 um above and below it. The 2 um keep-out on the pin
+edge leaves room for pin access. ``TAPCELL_ASAP7_75t_L`` taps stand every 25 um in each row,
+inside the kit's 30 um rule. The tap is the LVT copy of the kit's tap cell, since the flow reads
+no RVT library, and it is the same layout.
+
+Pins
+~~~~
+
+Pins are placed on M3 and M5 on the north and south edges and on M4 on the west edge, at least
+two tracks apart.
+
+=======  ===========================================  ======  ================================
+edge     pins                                         count   range
+=======  ===========================================  ======  ================================
+north    ``sc_a_*``, ``sc_b_*``, ``sc_credit``        532     the whole edge beside ``u_rows``
+north    ``ga_*``                                     74      a 12 um span west of ``u_rows``
+south    ``ld_*``, ``dr_*``, ``ctl_*``,               344     between the two columns
+         ``clk_core``, ``rst_n``, ``scan_en``
+west     ``scan_in``, ``scan_out``                    16      above the west column
+=======  ===========================================  ======  ================================
+
+The 606 north pins need 58 um of edge at two M5 tracks each, nearly all of the 62 um left
+beside ``u_rows``. M3 doubles the slots, so that the pins can be spread.
+
+Power grid
+~~~~~~~~~~
+
+``VDD`` and ``VSS`` follow the rows on M1 and M2 (0.018 um wide). M5 straps of 0.12 um, one pair
+every 4.32 um, run over the whole partition, macros included, and are the partition's supply
+pins. They cross the macros' M4 supply pins, and the macro grid places the M4 to M5 vias. The
+flow checks each net with ``check_power_grid`` and stops if any instance has a supply pin that is
+not on its net.
+
+Top
+---
+
+Die
+~~~
+
+The partition row starts at x = 100 um, past the west column, and about 20 um above the south
+edge (19.44 um, on the 2.16 um step). The partitions stand 91.152 um apart, their 80.784 um width
+and 10 um rounded up to the 0.432 um step, so the plain channels are 10.368 um wide. With 10 um
+of margin on the east, the die is 2:1:
+
+=========================================  ===============
+item                                       value
+=========================================  ===============
+row width, 3 x 91.152 + 80.784             354.240 um
+die width, 100 + 354.24 + 10, rounded up   466.56 um
+to 4.32 um
+die height, half the width                 233.28 um
+south band under the row                   19.44 um
+north band over the row                    72.36 um
+=========================================  ===============
+
+The flow stops if the height cannot hold the row, 20 um below it and the 65 um north band, or if
+a channel is wider than 12 um.
+
+Macros and regions
+~~~~~~~~~~~~~~~~~~
+
+The hash macro ``fakeram7_2048x39`` stands on the west edge, its top at the core's top, mirrored
+so that its pins face east. The rulebook builder then has 20 um, and the four
+``fakeram_256x128`` stand in two stacks of two: the first (R0) faces the builder and the second
+(MY) faces east, toward the issue logic west of the row. The ring node takes the south-west
+corner below the hash macro. Rows are cut around the macros and the partitions as in the
+partition.
+
+Array pins are spread over the north edge above the row, DMA pins over the south edge above the
+row, and the ring, clock, reset and scan pins over the west edge. The top places its pins on M7
+on the north and south edges and on M6 on the west edge.
+
+Power grid
+~~~~~~~~~~
+
+The top has M1 and M2 rails and M5 straps of 0.12 um every 4.32 um in its own areas, and an M8
+and M9 mesh over the whole die: straps of 1.6 um, one pair every 10.8 um, which are its supply
+pins. The M5 straps reach the M8 mesh through stacked vias, and each partition's M5 straps are
+joined to the mesh above them through M6 and M7 vias. The via arrays from V5 to V7 use a cut
+pitch of 0.08 um and those on V8 one of 0.114 um, because the default arrays break the deck's
+cut spacing there.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+The partition routes signals on M2 to M5 and its clock on M4 and M5. The top routes signals on
+M2 to M7, over the partitions on M6 and M7, and keeps M8 and M9 for power. The partition's
+abstract blocks M1 to M5 over its whole area.
+
+Placement
+---------
+
+Placement is timing driven at the slow corner with the functional SDC. Global placement targets
+a density of 0.62, then the ports get buffers, ``repair_design`` fixes slew, capacitance and
+fanout, and ``repair_timing`` repairs setup. Cells are legalized, setup is repaired once more and
+cells are legalized again. The repair uses the moves ``vt_swap,sizeup,swap,buffer,clone,split``
+and leaves out buffer removal, so that every port keeps the buffer that sign-off expects at it.
+Parasitics are estimated again after every step that adds buffers, because ``repair_timing``
+found nothing to change on nets without them. Scan is not inserted yet, but every flop already has
+a scan twin, so that the scan step can swap them in place.
+
+Global route
+------------
+
+Global route uses the kit's 25% derate on every routing layer and leaves out nets with more
+than 1,000 pins, which are the clock nets until the tree is built. It runs five rounds of
+congestion repair and keeps the result with its overflow. With 30 rounds the top had not
+finished after 45 minutes, while five took about 8 minutes.
+
+The router's congestion report (``reports/5_grt_congestion.rpt``) lists every gcell with
+overflow, and the flow prints their sum. At the top, total overflow can hide one dense window
+over a partition edge, so the flow also reports windows 10 um wide and 5 um deep along each
+partition's north and south edges in ``reports/5_grt_windows.txt``. Each edge is split into
+equal windows of at most 10 um (nine windows of 8.976 um on an 80.784 um edge). The report has
+these columns:
+
+===================  ==================================================================
+column               meaning
+===================  ==================================================================
+``nets``             nets whose guides cross the edge on a vertical layer, or have a
+                     guide in the window on a horizontal layer
+``tracks``           the layer's tracks in the window after the 25% derate
+``usage_pct``        nets over tracks
+``router_overflow``  the sum of the router's overflow over the window's gcells
+===================  ==================================================================
+
+The summary names the window with the highest crossing usage on a vertical layer and the one
+with the highest router overflow. On horizontal layers a guide in the window is not always a
+track used, so their counts are an upper bound.
+
+Measured figures
+----------------
+
+These figures come from ``make top-grt bank-grt bank-check top-check`` on the RTL of this
+checkout. Timing is at the slow corner with ideal clocks, and it rests on the typical-only
+macro views and, at the top, on the partition's timing model, so every slack here is an
+estimate.
+
+==================================  ===================  ===================
+figure                              ``gs_bank``          ``gs_engine``
+==================================  ===================  ===================
+cells after synthesis               20,871               36,281
+logic cells (no buffers or ties)    19,043               32,391
+flops                               4,716                7,729
+SLVT share after synthesis          15.7%                10.3%
+core                                80.784 x 140.4 um    466.56 x 232.2 um
+utilization, placed                 56.3%
+cells after placement               22,911               39,462
+SLVT share after placement          11.2%                2.7%
+WNS / TNS after global placement    -76.6 / -16,588 ps   -86.4 / -16,337 ps
+WNS / TNS after placement           -8.6 / -552 ps       -20.6 / -3,546 ps
+WNS / TNS at global route           -53.8 / -7,766 ps    -108.2 / -21,746 ps
+router overflow, total              765 (712 gcells)     1,573 (1,019 gcells)
+worst edge window, router overflow                       50, ``u_bank1`` south
+                                                         edge at x = 245.1 um
+densest edge crossing                                    M5, 130 nets on 140
+                                                         tracks (93%),
+                                                         ``u_bank1`` south
+                                                         edge at x = 227.1 um
+M7 crossings of a north edge                             at most 20 nets on
+                                                         105 tracks (19%)
+==================================  ===================  ===================
+
+At the top, the worst paths after placement run from ``arr_tile_ready`` into the tile
+reservation counter and ``arr_req_ready`` (-20.6 ps), and from the registered partition reset
+to ``u_bank3`` (-19.0 ps). The router's overflow (892 on M6, 381 on M4, 300 on M2) lies on the
+horizontal layers of the south band and over the south part of ``u_bank1``, where the four drain
+buses meet the load fan-out. The scatter lanes stay in the north band: no window of a north edge
+has more than 20 nets crossing it on M7.
+
+Checks
+------
+
+``scripts/check_floorplan.tcl`` holds a placed level to the floorplan and scan targets and to
+the flow's settings. You run it with ``make bank-check`` or ``make top-check``. Each item prints
+PASS or FAIL, and the run fails on any FAIL that is not listed in ``signoff/pending`` under the
+key ``floorplan_LEVEL_ITEM``.
+
+=====================  ======================================================================
+item                   passes when
+=====================  ======================================================================
+settings               the outline's utilization target is 54% and taps stand at most 30 um
+                       apart
+utilization            the partition's cells, taps and macros take 53% to 60% of its core
+keepouts               no cell lies within 2 um beside or 1 um above or below a macro
+pin_sides              every port is on the edge given under Pins
+macro_orientation      each kit macro's pin edge faces at least 2 um of free core
+channels               the top has four partitions and every channel is over 0 and at most
+                       12 um wide
+routing_layers         signal settings, pins and route guides reach M5 at most in the
+                       partition and M7 at the top, and supplies M5 and M9
+chains                 eight chains, none over 1,200 flops. Before scan insertion this item
+                       fails and says why
+=====================  ======================================================================
+
+The flow itself stops on four faults, which ``make flow-ci`` shows on every landing: an
+unconstrained endpoint or any other ``check_setup`` finding, an SDC name that matches nothing,
+an illegal macro (overlap, off its grid, outside the die) and a supply pin that is not on its
+net or a grid that ``check_power_grid`` finds open.

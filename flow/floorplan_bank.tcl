@@ -1,0 +1,111 @@
+# Feature bank floorplan
+source $::env(FLOW_DIR)/common.tcl
+
+read_libraries
+read_verilog $out_dir/1_synth.v
+link_design $level
+read_constraints $::env(SDC_FILE)
+
+# Measure the netlist
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set std_area 0.0
+set macro_area 0.0
+set regfiles {}
+set row_rams {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    switch [$master getName] {
+      fakeregfile_128x64 { lappend regfiles [$inst getName] }
+      fakeram_256x64 { lappend row_rams [$inst getName] }
+      default { flow_error "unexpected macro [$inst getName] ([$master getName])" }
+    }
+  } else {
+    set std_area [expr {$std_area + $area}]
+  }
+}
+if {[llength $regfiles] != 8 || [llength $row_rams] != 1} {
+  flow_error "expected 8 accumulator macros and 1 input-row macro, found [llength $regfiles] and [llength $row_rams]"
+}
+
+# Derive the outline
+# The height is set by the accumulator columns (four macros) and a strip
+# above them for the north port registers. The width brings the cells and
+# macros to the target utilization of the core, as sign-off measures it.
+set regfile_master [[ord::get_db] findMaster fakeregfile_128x64]
+set regfile_width [expr {double([$regfile_master getWidth]) / $dbu}]
+set regfile_height [expr {double([$regfile_master getHeight]) / $dbu}]
+set row_ram_master [[ord::get_db] findMaster fakeram_256x64]
+set row_ram_width [expr {double([$row_ram_master getWidth]) / $dbu}]
+set row_ram_height [expr {double([$row_ram_master getHeight]) / $dbu}]
+set column_height [expr {4 * $regfile_height}]
+set north_strip 5.0
+set height_step [expr {8 * $row_height}]
+set width_step [expr {8 * $site_width}]
+set height [expr {ceil(($column_height + $north_strip) / $height_step) * $height_step}]
+set core_area [expr {($std_area + $macro_area) / $std_utilization}]
+set width [expr {ceil($core_area / $height / $width_step) * $width_step}]
+set utilization [expr {100.0 * ($std_area + $macro_area) / ($width * $height)}]
+puts [format "FLOW %s outline %.3f x %.3f um, standard cells %.0f um2, macros %.0f um2, utilization %.1f%%" \
+  $level $width $height $std_area $macro_area $utilization]
+
+# Keep the edge rails inside the die, two rows from the north and south edges
+set margin [expr {2 * $row_height}]
+set core_y0 $margin
+set core_y1 [expr {$margin + $height}]
+set die_height [expr {$height + 2 * $margin}]
+initialize_floorplan -die_area [list 0 0 $width $die_height] -core_area [list 0 $core_y0 $width $core_y1] -site $site
+source $platform_dir/openRoad/make_tracks.tcl
+
+# Macro pins sit on M4 tracks when the macro's origin is on the M4 pitch.
+set macro_pitch 0.048
+
+# Place the accumulator columns
+# Slice s uses the pair (2s, 2s+1): its west macro is mirrored so that both
+# face the slice's scatter-add logic between them. Slice 0 is at the south edge.
+set regfiles [lsort -dictionary $regfiles]
+set east_x [expr {$width - $regfile_width}]
+foreach name $regfiles index {0 1 2 3 4 5 6 7} {
+  set slice [expr {$index / 2}]
+  set y [expr {ceil($core_y0 / $macro_pitch) * $macro_pitch + $slice * $regfile_height}]
+  if {$index % 2 == 0} {
+    place_macro -macro_name $name -location [list 0 $y] -orientation MY
+  } else {
+    place_macro -macro_name $name -location [list $east_x $y] -orientation R0
+  }
+}
+
+# Place the input-row macro at the north edge, pins facing the gather pins on its west
+set row_ram_x [expr {round(($width - $row_ram_width) / 2 / $width_step) * $width_step}]
+set row_ram_y [expr {floor(($core_y1 - $row_ram_height) / $macro_pitch) * $macro_pitch}]
+place_macro -macro_name [lindex $row_rams 0] -location [list $row_ram_x $row_ram_y] -orientation R0
+check_macros
+
+# Cut rows around the macros and add taps
+# The wider keep-out east and west of a macro leaves its pin edge free for access.
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $pin_halo -halo_width_y $macro_halo
+
+# Place pins by edge
+# Gather pins sit beside the input-row macro. The corners of the south edge
+# lie over the accumulator columns, and the west edge is free only above them.
+set edge_halo [expr {2 * $pin_halo}]
+set gather_x1 [expr {$row_ram_x - $edge_halo}]
+set gather_x0 [expr {$gather_x1 - 12.0}]
+set_io_pin_constraint -region [format "top:%.3f-%.3f" $gather_x0 $gather_x1] \
+  -pin_names [get_ports {ga_valid ga_row* ga_data_valid ga_data*}]
+set_io_pin_constraint -region top:* \
+  -pin_names [get_ports {sc_a_* sc_b_* sc_credit*}]
+set_io_pin_constraint -region bottom:* \
+  -pin_names [get_ports {ld_* dr_* ctl_* clk_core rst_n scan_en}]
+set_io_pin_constraint -region [format "left:%.3f-%.3f" [expr {$core_y0 + $column_height + $macro_halo}] $die_height] \
+  -pin_names [get_ports {scan_in* scan_out*}]
+place_pins -hor_layers $layers($level,pins_h) -ver_layers $layers($level,pins_v) -min_distance 2 -min_distance_in_tracks \
+  -exclude [format "top:%.3f-%.3f" [expr {$row_ram_x - $macro_halo}] [expr {$row_ram_x + $row_ram_width + $macro_halo}]] \
+  -exclude [format "bottom:0-%.3f" [expr {$regfile_width + $edge_halo}]] \
+  -exclude [format "bottom:%.3f-%.3f" [expr {$east_x - $edge_halo}] $width]
+
+save_stage 2_floorplan

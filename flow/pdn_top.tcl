@@ -1,0 +1,36 @@
+# Engine top power grid
+source $::env(FLOW_DIR)/common.tcl
+
+read_libraries
+read_db $out_dir/2_floorplan.odb
+
+# Connect supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# Rails and M5 straps in the top's own areas, and the M8 and M9 mesh over the die
+# The cut pitches keep the via arrays within the deck's spacing on V5 to V8.
+define_pdn_grid -name core -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.08
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch 10.8 -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# Join the kit macros' M4 supply pins to the M5 straps that cross them
+define_pdn_grid -name macros -macro -cells $macro_cells -halo [lrepeat 4 $macro_halo]
+add_pdn_connect -grid macros -layers {M4 M5}
+
+# Join each partition's M5 supply straps to the M8 mesh through M6 and M7 vias
+define_pdn_grid -name partitions -macro -cells gs_bank -grid_over_pg_pins
+add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch {0.08 0.08}
+
+pdngen
+check_supplies
+save_stage 3_pdn

@@ -1,0 +1,34 @@
+# Placement
+source $::env(FLOW_DIR)/common.tcl
+
+load_stage $out_dir/3_pdn.odb
+check_constraints 4_place
+report_flavours synthesis
+
+# Place globally, timing driven
+global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+estimate_parasitics -placement
+report_timing_summary 4_global
+
+# Buffer the ports and repair slew, load and fanout
+buffer_ports -inputs -outputs
+repair_design
+estimate_parasitics -placement
+
+# Repair setup
+# The sequence leaves out buffer removal, so that every port keeps the buffer
+# that sign-off expects at it.
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence $repair_sequence
+
+# Legalize, then repair what legalization moved
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence $repair_sequence
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+report_timing_summary 4_place
+report_flavours placement
+save_stage 4_place

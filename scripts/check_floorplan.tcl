@@ -1,0 +1,314 @@
+# Floorplan and settings check
+source flow/settings.tcl
+
+set level $::env(LEVEL)
+set out_dir $::env(OUT_DIR)
+set failures {}
+set pending {}
+
+# Read the open items
+set pending_keys {}
+if {[file exists signoff/pending]} {
+  set handle [open signoff/pending]
+  foreach line [split [read $handle] "\n"] {
+    lappend pending_keys [lindex [split [string trim $line]] 0]
+  }
+  close $handle
+}
+
+# Report an item, failing the run unless signoff/pending lists floorplan_LEVEL_ITEM
+proc result {item passed detail} {
+  global level failures pending pending_keys
+  if {$passed} {
+    puts "PASS $item: $detail"
+    return
+  }
+  if {"floorplan_${level}_$item" in $pending_keys} {
+    puts "FAIL $item (pending): $detail"
+    lappend pending $item
+  } else {
+    puts "FAIL $item: $detail"
+    lappend failures $item
+  }
+}
+
+proc microns {value} {
+  return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+# Read the placed design
+set database $out_dir/4_place.odb
+if {![file exists $database]} {
+  puts "FAIL database: $database is missing"
+  exit 1
+}
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+if {$level eq "gs_engine"} {
+  read_lef $::env(BLOCK_LEFS)
+}
+read_db $database
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+puts "Checking $level in $database"
+
+# Macros and the area they take
+set macros {}
+set macro_area 0.0
+set std_area 0.0
+set tap_area 0.0
+set flops {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    lappend macros $inst
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {[$master getType] in {CORE_WELLTAP ENDCAP}} {
+    set tap_area [expr {$tap_area + $area}]
+  } elseif {[$master getType] ne "CORE_SPACER"} {
+    set std_area [expr {$std_area + $area}]
+    if {[regexp {^(DFF|SDF)} [$master getName]]} {
+      lappend flops $inst
+    }
+  }
+}
+
+# Flow settings behind the targets
+set settings_ok [expr {$std_utilization == 0.54 && $tap_distance <= 30}]
+result settings $settings_ok "utilization target [expr {100 * $std_utilization}]%, taps every $tap_distance um"
+
+# Utilization of the partition: cells, taps and macros over the core
+# The outline is set at 54% from the synthesized netlist. Repair and port
+# buffers may add up to 6 points by placement.
+set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+if {$level eq "gs_bank"} {
+  set utilization [expr {100.0 * ($std_area + $tap_area + $macro_area) / $core_area}]
+  set low [expr {100 * $std_utilization - 1}]
+  set high [expr {100 * $std_utilization + 6}]
+  result utilization [expr {$utilization >= $low && $utilization <= $high}] \
+    [format "%.1f%% of the core, allowed %.0f to %.0f%%" $utilization $low $high]
+}
+
+# Keep-outs: no standard cell within a macro's halo
+set intrusions {}
+foreach macro $macros {
+  set box [$macro getBBox]
+  set x0 [expr {[microns [$box xMin]] - $pin_halo + 0.001}]
+  set x1 [expr {[microns [$box xMax]] + $pin_halo - 0.001}]
+  set y0 [expr {[microns [$box yMin]] - $macro_halo + 0.001}]
+  set y1 [expr {[microns [$box yMax]] + $macro_halo - 0.001}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set cell [$inst getBBox]
+    if {[microns [$cell xMax]] > $x0 && [microns [$cell xMin]] < $x1 &&
+        [microns [$cell yMax]] > $y0 && [microns [$cell yMin]] < $y1} {
+      lappend intrusions "[$inst getName] near [$macro getName]"
+    }
+  }
+}
+result keepouts [expr {[llength $intrusions] == 0}] \
+  [expr {[llength $intrusions] ? "[llength $intrusions] cells inside halos, first [lindex $intrusions 0]" : "[llength $macros] macros clear by $pin_halo um beside and $macro_halo um above and below"}]
+
+# Pin sides
+if {$level eq "gs_bank"} {
+  set sides {
+    north {sc_* ga_*}
+    south {ld_* dr_* ctl_* clk_core rst_n scan_en}
+    west {scan_in* scan_out*}
+  }
+} else {
+  set sides {
+    north {arr_*}
+    south {dma_*}
+    west {ring_* clk_core clk_ring rst_core_n rst_ring_n scan_en scan_mode scan_in* scan_out*}
+  }
+}
+set misplaced {}
+set pin_count 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set name [$bterm getName]
+  set expected ""
+  dict for {side patterns} $sides {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set expected $side
+      }
+    }
+  }
+  set box [$bterm getBBox]
+  set found inside
+  if {[$box yMax] == [$die yMax]} {
+    set found north
+  } elseif {[$box yMin] == [$die yMin]} {
+    set found south
+  } elseif {[$box xMin] == [$die xMin]} {
+    set found west
+  } elseif {[$box xMax] == [$die xMax]} {
+    set found east
+  }
+  incr pin_count
+  if {$found ne $expected} {
+    lappend misplaced "$name on $found, expected $expected"
+  }
+}
+result pin_sides [expr {[llength $misplaced] == 0}] \
+  [expr {[llength $misplaced] ? "[llength $misplaced] pins misplaced, first [lindex $misplaced 0]" : "$pin_count pins on their edges"}]
+
+# Macro orientation: each kit macro's pin edge faces free core, not the die edge or another macro
+set facing {}
+foreach macro $macros {
+  if {[[$macro getMaster] getName] eq "gs_bank"} continue
+  set box [$macro getBBox]
+  set pin_x {}
+  foreach iterm [$macro getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set pin_box [$iterm getBBox]
+    lappend pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  }
+  set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+  set mean [expr {[tcl::mathop::+ {*}$pin_x] / double([llength $pin_x])}]
+  if {$mean < $centre} {
+    set front_x0 [expr {[microns [$box xMin]] - $pin_halo}]
+    set front_x1 [microns [$box xMin]]
+  } else {
+    set front_x0 [microns [$box xMax]]
+    set front_x1 [expr {[microns [$box xMax]] + $pin_halo}]
+  }
+  set blocked [expr {$front_x0 < [microns [$core xMin]] - 0.001 || $front_x1 > [microns [$core xMax]] + 0.001}]
+  foreach other $macros {
+    if {$other eq $macro} continue
+    set obox [$other getBBox]
+    if {[microns [$obox xMax]] > $front_x0 && [microns [$obox xMin]] < $front_x1 &&
+        [$obox yMax] > [$box yMin] && [$obox yMin] < [$box yMax]} {
+      set blocked 1
+    }
+  }
+  if {$blocked} {
+    lappend facing "[$macro getName] ([$macro getOrient])"
+  }
+}
+result macro_orientation [expr {[llength $facing] == 0}] \
+  [expr {[llength $facing] ? "pins face the edge or a macro: [join $facing {, }]" : "every macro's pins face free core"}]
+
+# Channels between partitions
+if {$level eq "gs_engine"} {
+  set row {}
+  foreach macro $macros {
+    if {[[$macro getMaster] getName] eq "gs_bank"} {
+      lappend row [list [microns [[$macro getBBox] xMin]] [microns [[$macro getBBox] xMax]] [$macro getName]]
+    }
+  }
+  set row [lsort -real -index 0 $row]
+  set widths {}
+  for {set index 1} {$index < [llength $row]} {incr index} {
+    lappend widths [format %.3f [expr {[lindex $row $index 0] - [lindex $row [expr {$index - 1}] 1]}]]
+  }
+  set widest [expr {[llength $widths] ? [tcl::mathfunc::max {*}$widths] : 0}]
+  set narrowest [expr {[llength $widths] ? [tcl::mathfunc::min {*}$widths] : 0}]
+  result channels [expr {[llength $row] == 4 && $widest <= 12.0 && $narrowest > 0}] \
+    "[llength $row] partitions, channels $widths um, at most 12"
+}
+
+# Routing layers: the settings, the signal pins and the supply layers
+set tech [ord::get_db_tech]
+set signal_top [lindex $layers($level,signal) end]
+set limit [expr {$level eq "gs_bank" ? "M5" : "M7"}]
+set limit_number [[$tech findLayer $limit] getRoutingLevel]
+set too_high {}
+if {[[$tech findLayer $signal_top] getRoutingLevel] > $limit_number} {
+  lappend too_high "signal routing setting $signal_top"
+}
+if {[[$tech findLayer [lindex $layers($level,clock) end]] getRoutingLevel] > $limit_number} {
+  lappend too_high "clock routing setting [lindex $layers($level,clock) end]"
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  foreach bpin [$bterm getBPins] {
+    foreach shape [$bpin getBoxes] {
+      if {[[$shape getTechLayer] getRoutingLevel] > $limit_number} {
+        lappend too_high "pin [$bterm getName] on [[$shape getTechLayer] getName]"
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  foreach guide [$net getGuides] {
+    if {[[$guide getLayer] getRoutingLevel] > $limit_number} {
+      lappend too_high "route guide of [$net getName] on [[$guide getLayer] getName]"
+      break
+    }
+  }
+}
+set supply_top 0
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach shape [$swire getWires] {
+      if {![$shape isVia]} {
+        set supply_top [expr {max($supply_top, [[$shape getTechLayer] getRoutingLevel])}]
+      }
+    }
+  }
+}
+set supply_limit [expr {$level eq "gs_bank" ? 5 : 9}]
+if {$supply_top > $supply_limit} {
+  lappend too_high "supply grid up to M$supply_top"
+}
+result routing_layers [expr {[llength $too_high] == 0}] \
+  [expr {[llength $too_high] ? [join [lrange $too_high 0 4] {, }] : "signals to $limit, supplies to M$supply_top"}]
+
+# Scan chains: eight a level, none over 1,200 flops
+set scan_flops [lsearch -all -inline -regexp [lmap inst $flops {[$inst getMaster] getName}] {^SDF}]
+if {[llength $scan_flops] == 0} {
+  result chains 0 "scan is not inserted yet: none of [llength $flops] flops is a scan flop, so no chain can be counted"
+} else {
+  set lengths {}
+  foreach bterm [$block getBTerms] {
+    if {![string match scan_in* [$bterm getName]]} continue
+    set length 0
+    set net [$bterm getNet]
+    set seen {}
+    while {$net ne "NULL" && [$net getName] ni $seen} {
+      lappend seen [$net getName]
+      set next "NULL"
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {[string match SDF* $master] && $pin eq "SI"} {
+          incr length
+        } elseif {![regexp {^(BUF|INV|HB|DLL)} $master]} {
+          continue
+        }
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            set next [$output getNet]
+          }
+        }
+        break
+      }
+      set net $next
+    }
+    lappend lengths $length
+  }
+  set chains [llength [lsearch -all -inline -not -exact $lengths 0]]
+  set longest [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] : 0}]
+  result chains [expr {$chains == 8 && $longest <= 1200}] \
+    "$chains chains of $lengths flops, [llength $scan_flops] of [llength $flops] flops are scan flops"
+}
+
+if {[llength $failures]} {
+  puts "FLOORPLAN CHECK FAILED: [join $failures {, }]"
+  exit 1
+}
+if {[llength $pending]} {
+  puts "FLOORPLAN CHECK OPEN: [join $pending {, }] pending"
+} else {
+  puts "FLOORPLAN CHECK PASSED"
+}
