@@ -18,3 +18,11 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports scan_mode]
 
 source constraints/gs_engine.ports.sdc
+
+# Asynchronous resets
+# Each reset input reaches only reset synchronizers, which take its release on
+# two edges of their own clock, in shift as in the functional mode. One core
+# period of the functional clock bounds the wire to them.
+set_max_delay 889 -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}]
+# An asynchronous input has no hold relation to either clock.
+set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]

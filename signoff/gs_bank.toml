@@ -8,6 +8,37 @@ synth = "build/gs_bank/1_synth.v"
 odb = "build/gs_bank/final.odb"
 gds = "build/gs_bank/final.gds"
 
+# Partition port budgets: the part of the period outside the partition, first estimates
+# until the budgets from the four placed contexts replace them (constraints/gs_bank.budgets.sdc)
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.25]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.3556]
+output_ns = [0.0, 0.3556]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.533]
+output_ns = [0.0, 0.533]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/gs_bank.func.sdc"]

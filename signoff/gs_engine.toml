@@ -8,6 +8,53 @@ synth = "build/gs_engine/1_synth.v"
 odb = "build/gs_engine/final.odb"
 gds = "build/gs_engine/final.gds"
 
+# Port budgets beyond the specification's: scan ports, and the functional budgets kept in shift
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.3556]
+output_ns = [0.0, 0.3556]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "arr_*"
+modes = ["shift"]
+input_ns = [0.0, 0.578]
+output_ns = [0.0, 0.578]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "dma_*"
+modes = ["shift"]
+input_ns = [0.0, 0.355]
+output_ns = [0.0, 0.355]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "ring_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+# clocks, resets and test controls: drivers only
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/gs_engine.func.sdc"]
