@@ -185,8 +185,10 @@ Array interface
 
 ``arr_req_ready`` is high while a tile entry is free, a gather phase is running and at least one
 pair is ready to issue, so every accepted request receives a tile with at least one row. The
-array must return exactly one partial beat for every tile, with the tile's ``arr_tile_index``
-and ``arr_tile_mask``, in any order relative to other tiles. The partial of row ``j`` is the
+array must return exactly one partial beat for every tile, with the tile's ``arr_tile_mask``
+and normally with its ``arr_tile_index``, in any order relative to other tiles. The engine adds
+every valid row into the accumulator row that the row's own index names, whatever tile it
+came from. The partial of row ``j`` is the
 array's product of input row ``j`` with its weights for ``arr_tile_offset`` and
 ``arr_tile_group``. The engine needs no other signal from the array to know the group.
 

@@ -18,7 +18,8 @@ tb/gs_tb_pkg.sv            ``gs_tb_pkg``       weight and feature formulas, hash
                                                reference results, the port record of the running tile
 tb/reference.sv            ``reference``       pairs, runs, expected accumulators, stream facts and table reads
                                                of a tile, computed from the coordinates alone
-tb/array_model.sv          ``array_model``     tile requests, tile checks, partial beats after 4 to 16 cycles
+tb/array_model.sv          ``array_model``     tile requests, tile checks, partial beats after 4 to 16 cycles,
+                                               held back, spaced or in bursts
 tb/dma_model.sv            ``dma_model``       load requests and beats, ``dma_dr_start``, drain checks
 tb/ring_master.sv          ``ring_master``     ring words, the node's one-cycle answer, register access
 tb/gs_engine_tb.sv         ``gs_engine_tb``    clocks, resets, port rules, the twelve runs, figures
@@ -32,8 +33,9 @@ The array model computes every partial from array-port signals only. With ``k`` 
 ``arr_tile_offset`` and ``g`` = ``arr_tile_group``, the weight is
 ``W(k, g, co, ci) = ((7k + 11g + 5co + 3ci) mod 13) - 6`` and output channel ``co`` of row ``j``
 is the sum over ``ci`` of ``W`` times signed input channel ``ci`` of tile row ``j``. The beat carries
-the tile's own index and mask. The DMA model answers each request with the beats of the
-interface specification, the coordinates from the tile list and the features
+the tile's own index and mask, with one exception in ``same_row`` (see Runs). The DMA model
+answers each request with the beats of the interface specification, the coordinates from the
+tile list and the features
 ``feature(g, i, c) = ((37i + 17g + 11c + 5) mod 251) - 125``. Words and rows beyond ``VOXELS``
 carry random data, which the engine must ignore.
 
@@ -80,8 +82,9 @@ The script builds as the sign-off command does (``--binary --timing``, ``--times
 ``-O1``, four build threads, override them with ``BENCH_JOBS``), runs each entry with
 ``+period_ns=0.889`` last, and prints one line per run with its time and figures. A build takes
 about one minute. Logs are in build/bench/run.NAME.log. ``BENCH_DESIGN`` replaces the RTL file
-list. The kit clock gate ``ICGx1_ASAP7_75t_L`` gets a behavioural model in build/bench/, because
-the sign-off command takes that cell from its Liberty.
+list and ``BENCH_BUILD`` the build folder. The kit clock gate ``ICGx1_ASAP7_75t_L`` gets a
+behavioural model in the build folder, because the sign-off command takes that cell from its
+Liberty.
 
 The sign-off configuration lists the twelve runs as plusargs ``+test=NAME``, with ``+seed=N``
 optional (default 1).
@@ -110,16 +113,16 @@ takes.
      - prints ``pairs_per_cycle``, ``build_cycles``, ``load_cycles`` and ``cycles``
      - R2, R12
    * - ``latency``
-     - 12 voxels, 1 group, three tiles: one request at a time and a late ``dma_dr_start``, then one beat held back and returned last (one partial for bank 3, then two partials for bank 3)
-     - prints ``tile_latency_cycles`` and ``partial_latency_cycles``; tile latency at most 11, both partial latencies at most 9
-     - R10, R11, S2
+     - 12 voxels, 1 group, four tiles: one request at a time and a late ``dma_dr_start``, then one beat held back and returned last (one partial for bank 3, two for bank 3, one for bank 0). Then 8 voxels with two bank-0 outputs, eleven tiles: a late ``dma_dr_start``, two partials for bank 0 held back, and two or three held beats returned back to back (see Figures)
+     - prints ``tile_latency_cycles`` and ``partial_latency_cycles``; every tile latency is exactly 6; the partial latencies are exactly 6 and 7 in bank 3 and in bank 0, and exactly 7 for a partial that meets a leaving entry or merges behind the head, at each of the eight places of the buffer
+     - R4, R10, R11, S2
    * - ``conflict``
      - 27-voxel cube all in input bank 0, 81 lone voxels, 2 groups
      - the stream holds 249 windows of four pairs in one bank and 26 batch boundaries; ``PAIRS`` and sums
      - R3
    * - ``same_row``
-     - 27-voxel cube, 2 groups; the array collects up to 24 beats and returns them with gaps of 1 to 5 cycles, a beat that shares a row with the last one first
-     - partials to one output row 1, 2, 3, 4 and 5 cycles apart, each seen at least three times
+     - 27-voxel cube, 2 groups; the array collects up to 24 beats and returns them with gaps of 1 to 5 cycles, a beat that shares a row with the last one first. Then a 27-voxel cube whose only bank-0 voxels are the centre and the two faces along x, 4 groups; the array holds each phase and returns it in bursts (see below)
+     - partials to one output row 1, 2, 3, 4 and 5 cycles apart, each seen at least three times; at least 12 bursts and 6 beats with one output index on both bank-0 rows
      - R4
    * - ``lone``
      - four 18-voxel clusters, cluster b all in bank b, 1 group; one tile in flight, 20 idle cycles between
@@ -134,11 +137,11 @@ takes.
      - 6,175 pairs in two runs, ``RUNS`` = 2, every group loaded again for the second run
      - R6
    * - ``ring``
-     - register defaults and read-back, read-only and unknown addresses, words for later nodes, eight reads back to back; ``VOXELS`` and ``GROUPS`` written as 0; two ``START`` writes and a ``VOXELS`` write during the tile
-     - ``STATUS`` polled through two tiles: phases move forward, busy matches the phase, the last 20 polls read 0x0102; the first tile has one voxel in one group; exactly one more tile runs, with the later ``VOXELS``
+     - register defaults and read-back, read-only and unknown addresses, words for later nodes, eight reads back to back; ``VOXELS`` and ``GROUPS`` written as 0; two ``START`` writes and a ``VOXELS`` write during the tile, then a lone ``GROUPS`` write 32 ring cycles later
+     - ``STATUS`` polled through two tiles: phases move forward, busy matches the phase, the last 20 polls read 0x0102; the first tile has one voxel in one group; exactly one more tile runs, with the later ``VOXELS`` and ``GROUPS``
      - R7
    * - ``reset_core``
-     - core reset in the coordinate load after 3 ring writes and in gather-scatter after 6, a ring write in the first ring cycle after each, then a whole tile
+     - core reset in the coordinate load after 3 ring writes and in gather-scatter after 6, two cycles after a partial beat for bank 0, a ring write in the first ring cycle after each, then a whole tile
      - ``STATUS`` returns to 0x0100 and ``TILES`` to 0; no port moves until ``START``; the last tile uses the ``VOXELS`` written after the reset
      - R8, S3
    * - ``reset_ring``
@@ -149,6 +152,22 @@ takes.
      - voxels on all six faces and four corners, one repeated coordinate, 3 groups, two extra beats in each load
      - 33 pairs, nothing pairs across a face or corner; the repeated voxel drains zero; each group has its own weights
      - S1, S4
+
+The burst tile of ``same_row`` fills the write-combining buffer of bank 0. Its voxels 0, 4 and 8
+are the centre and the two x faces of a 3x3x3 cube (indices 12 to 28 of bank 0 copy the centre),
+so about a fifth of its tiles carry two partials for bank 0, either voxels 0 and 4 or voxels 8
+and 0. The array holds every beat of a phase until no tile has come for 48 cycles. It then
+sends four beats with the same two bank-0 rows back to back into idle banks, waits 16 cycles,
+and repeats. Once no four such beats are left, it sends the rest back to back. By the bank rules
+of the interface specification, the second beat of a burst leaves two entries, the third merges
+its port-b partial into the entry behind the head, and the fourth merges its port-a partial. In
+every second burst the fourth beat carries the output index of the third beat's port-a row on
+both of its bank-0 rows, so both partials meet that row's merging entry in one cycle. The
+interface specification allows two rows of one beat with one output index, and both must be
+added. Because the engine takes the index from the beat alone, the model moves that row's
+partial from the expected sums of its own voxel to those of the voxel named. This is the only
+beat in the bench that does not carry its tile's index. The weight and feature formulas give
+channel 3 both signs, so the merges cover negative sums and carries into the upper bits.
 
 Figures
 ~~~~~~~
@@ -163,19 +182,42 @@ request of the next run. ``load_cycles`` counts every load from its request to i
 
 The latency run counts edges at the ports. With one request in flight and ``arr_tile_ready``
 high, ``tile_latency_cycles`` is the largest distance from an accepted request to its accepted
-tile. For the partial latency the first tile gives ``dma_dr_start`` only when every partial has
-long been written, which gives ``S`` and ``T0`` for rows 7 and 11. In the next two tiles
-``dma_dr_start`` is high from the start and the array holds back one beat of offset 16 (voxel
-11) or of offset 14 (voxels 3 and 7), returning it at ``P`` once every other beat has been back
-for 64 cycles. The drain beat of row 11 or row 7 then comes at ``T``. ``partial_latency_cycles``
-is the larger of the two values of ``W - P``.
+tile, and every such distance must be 6. For the partial latency, the first tile of each voxel
+set gives ``dma_dr_start`` only when every partial has long been written, which gives ``S`` and
+``T0`` for every row. In the later tiles ``dma_dr_start`` is high from the start. The array
+returns the other beats at least 8 cycles apart, so that each meets idle banks, and holds back
+the beats below until every other beat has been back for 64 cycles. It then returns them back to
+back, the last at ``P``. The drain beat of the row named comes at ``T``, and the last
+accumulator write is at ``W = T - (T0 - S) - 1``.
+
+=============================================  ============  ====  ===================================
+held beats, in the order returned              row           W-P   case
+=============================================  ============  ====  ===================================
+offset 16 (voxel 11)                           11            6     one partial for bank 3
+offset 14 (voxels 3 and 7)                     7             7     second partial for bank 3
+offset 10 (voxel 8)                            8             6     one partial for bank 0
+offset 14 (X and R)                            R             7     second partial for bank 0
+offset 14, centre beat with R                  R             7     R arrives as its entry leaves
+offset 14, offset 16, centre beat with R       R             7     R merges behind the head
+=============================================  ============  ====  ===================================
+
+The first four are the values of the interface specification, section Latency, and
+``partial_latency_cycles`` is the largest of them. The 8-voxel set has voxels 0 and 4 (X and R,
+rows 0 and 1 of bank 0) with neighbours along +x and +y, and its other voxels copy voxel 0. R is
+the one whose hash slot comes later, so it is on the higher tile row. The last two values follow
+from the bank rules of the interface specification. When R arrives alone, its entry is chosen to
+drain in that cycle, so the partial takes an entry of its own, which drains one cycle later. In
+the last case the second beat leaves R's second partial in an entry behind X's, and the lone R
+merges into it, so that entry drains in the cycle after the merge. A bank that merges into the
+leaving entry writes one edge early, and one that fails to merge behind the head one edge late.
+The last case runs in eight tiles in a row. Each takes three entries of bank 0 and every other
+beat bypasses the buffer, so R's entry is at each of the eight places of the buffer once.
 
 Results
 -------
 
-The runs below were made with ``tb/run_bench.sh`` on the RTL in the working tree after commit
-ce0b815, with the top's files not yet committed. Times are wall-clock seconds of one run on this
-machine.
+The runs below were made with ``tb/run_bench.sh`` on the working tree after commit b789ea2.
+Times are wall-clock seconds of one run on this machine, which other jobs share.
 
 .. list-table::
    :header-rows: 1
@@ -187,80 +229,57 @@ machine.
      - figures and notes
    * - ``smoke``
      - pass
-     - 0.73
-     - tile done at core cycle 34,063
+     - 0.68
+     - tile done at core cycle 34,070
    * - ``workload``
-     - fail
-     - 41.66
-     - deadline passed at core cycle 2,381,270 in phase 3 (count), ``STATUS`` 0x0131; see below
+     - pass
+     - 6.78
+     - ``pairs_per_cycle`` 2.838, ``build_cycles`` 343,878, ``load_cycles`` 6,634, ``cycles`` 355,620
    * - ``latency``
      - pass
-     - 0.53
-     - ``tile_latency_cycles`` 6, ``partial_latency_cycles`` 7 (6 for one partial, 7 for the second partial of bank 3)
+     - 3.40
+     - 15 tiles; ``tile_latency_cycles`` 6 over 19 tiles, ``partial_latency_cycles`` 7 (6 and 7 in bank 3 and in bank 0), 7 for the leaving entry and in all eight tiles with R merged behind the head
    * - ``conflict``
      - pass
-     - 1.03
-     - 738 tiles for 848 pairs
+     - 0.85
+     - 712 tiles for 848 pairs
    * - ``same_row``
      - pass
-     - 0.62
-     - 51, 53, 63, 59 and 72 partials to one row 1 to 5 cycles apart
+     - 1.44
+     - 56, 53, 73, 58 and 69 partials to one row 1 to 5 cycles apart; burst tile with 20 bursts and 10 same-index beats
    * - ``lone``
      - pass
-     - 1.01
-     - 415 tiles of 784 pairs
+     - 0.94
+     - 265 tiles of 784 pairs
    * - ``backpressure``
      - pass
-     - 3.29
-     - 600 tiles of 1,650 pairs
+     - 0.92
+     - 608 tiles of 1,650 pairs
    * - ``overflow``
      - pass
-     - 14.75
-     - two runs, 4,288 tiles of 12,350 pairs, 1,087,856 core cycles
+     - 1.11
+     - two runs, 4,118 tiles of 12,350 pairs
    * - ``ring``
      - pass
-     - 0.31
-     - 1,206 ``STATUS`` polls, two tile starts seen
+     - 0.42
+     - 1,209 ``STATUS`` polls, two tile starts seen, the second tile with 2 voxels in 2 groups
    * - ``reset_core``
      - pass
-     - 0.94
-     - resets at core cycles 2,217 and 37,967, last tile checked
+     - 1.42
+     - resets at core cycles 2,217 and 36,999, last tile checked
    * - ``reset_ring``
      - pass
-     - 1.19
-     - resets at core cycles 41,160 and 67,888, three tiles checked
+     - 1.42
+     - resets at core cycles 36,534 and 63,182, three tiles checked
    * - ``faces``
      - pass
-     - 0.31
+     - 0.32
      - 33 pairs, one repeated voxel
 
-The workload fails because the hash table does not use the specified home slot. In
-rtl/top/hash_lane.sv, ``home_slot`` XORs ``y << 2`` where the interface specification, section Hash
-table, XORs ``reverse9(y) << 2``. The lidar tile then forms long probe chains: the reference counts
-388,888 table reads for the specified build and 12.1 million with the unreversed home slot. The
-engine spent about 10.1 million cycles in its build in an earlier run with a longer deadline, so
-it reads about one slot a cycle and only the home slot is wrong. The same fault makes
-``overflow`` take 15 seconds, and the twelve runs take 66 seconds together.
-
-A copy of the RTL with the y field reversed in ``home_slot`` (made in build/bench/ only) passes all
-twelve runs in 15.8 seconds of simulation, well inside the 40 seconds that sign-off allows:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 8 78
-
-   * - run
-     - seconds
-     - figures
-   * - ``workload``
-     - 6.97
-     - ``pairs_per_cycle`` 2.838, ``build_cycles`` 343,878, ``load_cycles`` 6,634, ``cycles`` 355,620 (two phases of 5,816 pairs in 2,043 and 2,055 cycles)
-   * - ``overflow``
-     - 1.08
-     - two runs
-   * - the other ten
-     - 7.75
-     - as in the table above
+The sign-off command (``signoff run signoff/gs_engine.toml --only design,bench``) passes all
+twelve runs and reports ``rtl_simulation_s`` = 24.7 s against the limit of 40 s. The latency
+run grew from 0.7 s to about 3 s and ``same_row`` from 0.7 s to about 1.4 s with the new
+cases.
 
 Checking the checks
 ~~~~~~~~~~~~~~~~~~~
@@ -313,11 +332,123 @@ at least the run meant for it. Without a fault every run passed.
      - all but ``ring``
      - drain row 5 channel 0 expected -157 actual -158
 
+Mutants
+~~~~~~~
+
+The sign-off command's mutant check draws 30 mutants over all modules and 20 more in control
+logic, and the bench must catch 26 and 14 of them. The figures below come from these commands::
+
+    signoff run signoff/gs_bank.toml -j 4 --only bench,mutants
+    signoff run signoff/gs_engine.toml -j 4 --only mutants
+
+At the partition the check runs the engine bench with the mutants in ``u_bank0`` only, so every
+partition case above is aimed at bank 0. The table gives the partition draws that survived the
+bench before these cases were added, and what answers them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 38 12 42
+
+   * - mutant
+     - change
+     - now
+     - answer
+   * - 1
+     - port b merges into the entry of the row that port a carries in the same cycle
+     - caught
+     - ``same_row``, beats with one output index on both bank-0 rows
+   * - 15, 29
+     - port a never merges into entry 2 (15) or entry 3 (29)
+     - caught
+     - ``latency``, R merged behind the head at every place of the buffer: the write comes one edge late
+   * - 26
+     - bit 30 of the held sum inverted in the upper carry path of the port-b merge adder, channel 3
+     - caught
+     - ``same_row``, port-b merges of negative sums in the bursts
+   * - 103 (control)
+     - ``ctl_idle`` rises while a sum is in the read data stage
+     - caught
+     - ``latency``, one partial for bank 0: the drain starts two edges early (4 instead of 6)
+   * - 8, 99 (control)
+     - accumulator read enable stuck at 1
+     - survives
+     - the extra reads change no stored row, and their data is never loaded
+   * - 20
+     - bit 4 of the clear address flips every idle cycle
+     - survives
+     - the address is used only while the clear writes, and a clear starts from 0
+   * - 98 (control)
+     - a lone partial on port b never bypasses the empty buffer
+     - survives
+     - the top puts a lone partial on port a, so port b never carries one alone
+   * - 106 (control)
+     - one scatter-add slice is not reset
+     - survives
+     - every register of the slice is loaded before it is used after a reset, so nothing stale reaches a write or the drain. ``reset_core`` resets the engine two cycles after a beat for bank 0 and checks the next tile
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - level
+     - all, first
+     - all, now
+     - control, first
+     - control, now
+   * - ``gs_bank``
+     - 24 of 30
+     - 28 of 30
+     - 16 of 20
+     - 17 of 20
+   * - ``gs_engine``
+     - 25 of 30
+     - 26 of 30
+     - 19 of 20
+     - 19 of 20
+
+The first figures of ``gs_bank`` come from the bench before these cases, those of ``gs_engine``
+from the bench with the partition cases but without the ``GROUPS`` write of ``ring``. At the top
+level, mutant 25 made a ``GROUPS`` write start no configuration transfer, so a
+``START`` held during a tile ran the next tile with the old ``GROUPS``. The ``ring`` run now
+writes ``GROUPS`` alone after its held ``START`` and runs the second tile with two groups.
+
+The other survivors at the top cannot be reached at the ports with the bench's data. Mutant 10
+changes the port-a merge adder of bank 2 only when bits 27 to 24 of both operands are zero and a
+carry comes in from bit 23, which needs sums of 2\ :sup:`23` or more. Mutant 22 clears the 128 rows
+of bank 1 in another order and stops after the same 128 writes. Mutant 28 loads a partial port lane
+in cycles whose data is never marked valid. Mutant 95 (control) loads the first offset of a place
+pass in every state but the launch, and the launch finds the same value. Mutant 6 lets the hash
+table walker read one slot beyond its queue space. It loses an entry only if the lanes leave the
+queue full while two walker reads are in flight, which no run reached, nor a trial tile along the
+edge y = z = 0 whose table walk outruns the lookups.
+
+Each new case was also seen to fail on a copy of the RTL in /tmp with the fault made by hand,
+built with ``BENCH_DESIGN`` and ``BENCH_BUILD``. A bank fault was put in ``u_bank0`` only,
+through a parameter of that copy. The same copy with mutant 106 passes ``reset_core``, as the
+table above expects.
+
+=====================================================  ============  ==========================================================================
+fault                                                  run           first report
+=====================================================  ============  ==========================================================================
+mutant 1                                               ``same_row``  drain row 0 channel 0 expected -9549 actual -9174
+mutant 26                                              ``same_row``  drain row 4 channel 3 expected -426 actual -1073742250
+mutant 15 (entry 2) or 29 (entry 3)                    ``latency``   partial latency 8 for a partial merged into an entry behind the head, specified 7
+port a merges into the leaving entry                   ``latency``   partial latency 6 for a partial whose row leaves the buffer as it arrives, specified 7
+mutant 103                                             ``latency``   partial latency 4 for one partial for bank 0, specified 6
+mutant 25                                              ``ring``      drain row 0 channel 0 expected 609 actual 541
+=====================================================  ============  ==========================================================================
+
 What is not covered
 ~~~~~~~~~~~~~~~~~~~
 
 * The partial latency rests on the rule that the drain starts a fixed number of cycles after the
   last ``ctl_idle`` rises. An engine that broke that rule would give a wrong ``W``.
+* A merge into a leaving entry, or a missed merge, changes no sum, only the cycle of a write. The
+  bench sees it only in the latency run, where the write cycle is exact. The merge behind the
+  head is met at all eight places of the buffer, the leaving entry at one.
+* The top never sends a lone partial on port b, so the bank's handling of one is not driven.
+* Partials stay far below 2\ :sup:`23` with the weight and feature formulas, so the carries into
+  bits 24 to 27 of the merge adders are met only with negative sums.
 * A ``START`` written before the ring node sees a core reset released is dropped. When that
   happens depends on the synchronizers, so the bench writes ``START`` only once ``STATUS`` reads
   0x0100 again.
@@ -325,8 +456,6 @@ What is not covered
   much time, and the read-back value of such writes is not checked.
 * Loads with fewer beats than needed, ``TILES`` wrapping at 2\ :sup:`16`, and both resets at once
   are not driven.
-* A partial merged into an entry as it leaves is reached only by chance in ``same_row`` and
-  ``workload``. The ports cannot show whether it happened.
 * Scan mode is held off. Verilator has two states, so the checks for unknown outputs take effect
   only in the four-state check below.
 * The rates and latencies come from seed 1 only.

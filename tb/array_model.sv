@@ -25,17 +25,22 @@ module array_model
   input  int            tile_ready_percent,
   input  int            latency_min,
   input  int            latency_max,
-  input  int            hold_offset,
+  input  int            hold_offset [HOLD_BEATS],
+  input  int            hold_voxel [HOLD_BEATS],
   input  logic          hold_release,
   input  int unsigned   seed
 );
 
-  localparam int SLOTS = 128;
+  localparam int SLOTS = 256;
   localparam int LIGHT_GAP = 20;
   localparam int LIGHT_READY_LIMIT = 32;
   localparam int STALL_LIMIT = 20000;
   localparam int SPACED_POOL = 24;
   localparam int SPACED_QUIET = 48;
+  localparam int BURST_POOL = 240;
+  localparam int BURST_LENGTH = 4;
+  localparam int BURST_GAP = 16;
+  localparam int HOLD_GAP = 8;
   localparam int TILE_LATENCY_BOUND = 11;
 
   // beats waiting to be returned
@@ -46,7 +51,7 @@ module array_model
   int            slot_due [SLOTS];
   int            slot_phase [SLOTS];
   int            slot_order [SLOTS];
-  logic          slot_held [SLOTS];
+  int            slot_held [SLOTS];
 
   int unsigned random_state = 0;
   int presented = 0;
@@ -63,6 +68,8 @@ module array_model
   logic [39:0] last_released_index = '0;
   logic [3:0] last_released_mask = '0;
   int last_row_edge [MAX_VOXELS];
+  int burst_list [$];
+  int burst_next_edge = 0;
 
   // loop bound kept in a variable, so that the loops are not unrolled
   int channels = CHANNELS;
@@ -102,6 +109,93 @@ module array_model
       partial[32*co +: 32] = sum;
     end
     return partial;
+  endfunction
+
+  // Tile rows of a beat that carry a partial for bank 0: their count, the lowest and the next
+  function automatic int bank0_count(int s);
+    int rows;
+    rows = 0;
+    for (int j = 0; j < 4; j++)
+      if (slot_mask[s][j] && slot_index[s][10*j +: 2] == 2'd0)
+        rows++;
+    return rows;
+  endfunction
+
+  function automatic int bank0_row(int s, int rank);
+    int rows;
+    rows = 0;
+    for (int j = 0; j < 4; j++)
+      if (slot_mask[s][j] && slot_index[s][10*j +: 2] == 2'd0) begin
+        if (rows == rank)
+          return j;
+        rows++;
+      end
+    return -1;
+  endfunction
+
+  function automatic int bank0_voxel(int s, int rank);
+    return int'(slot_index[s][10*bank0_row(s, rank) +: 10]);
+  endfunction
+
+  // Send the partial of tile row j to voxel target instead, and move its share of the sums
+  function automatic void redirect_row(int s, int j, int target);
+    int source;
+    logic [31:0] value;
+    source = int'(slot_index[s][10*j +: 10]);
+    if (source == target)
+      return;
+    for (int c = 0; c < CHANNELS; c++) begin
+      value = slot_data[s][256*j + 32*c +: 32];
+      expected_row[target][32*c +: 32] = expected_row[target][32*c +: 32] + value;
+      expected_row[source][32*c +: 32] = expected_row[source][32*c +: 32] - value;
+    end
+    slot_index[s][10*j +: 10] = 10'(target);
+  endfunction
+
+  // Plan the next burst. Four beats with the same two bank-0 rows go back to back into an
+  // idle bank, so that the third merges on port b into an entry behind the head. In every
+  // second burst the fourth beat carries the port-a row of the third on both of its bank-0
+  // rows, which meets that row's merging entry behind the head. Once no four such beats are
+  // left, the rest go back to back, beats with two bank-0 rows first.
+  function automatic void plan_burst();
+    int chosen [$];
+    int order [$];
+    int target;
+
+    for (int s = 0; s < SLOTS; s++)
+      if (slot_used[s])
+        order.push_back(s);
+    order.sort() with (slot_order[item]);
+
+    for (int n = 0; n < order.size() && chosen.size() < BURST_LENGTH; n++) begin
+      if (bank0_count(order[n]) != 2)
+        continue;
+      chosen.delete();
+      for (int m = n; m < order.size() && chosen.size() < BURST_LENGTH; m++)
+        if (bank0_count(order[m]) == 2 && bank0_voxel(order[m], 0) == bank0_voxel(order[n], 0)
+            && bank0_voxel(order[m], 1) == bank0_voxel(order[n], 1))
+          chosen.push_back(order[m]);
+    end
+
+    if (chosen.size() == BURST_LENGTH) begin
+      if (bursts_sent % 2 == 1) begin
+        target = bank0_voxel(chosen[2], 0);
+        redirect_row(chosen[3], bank0_row(chosen[3], 1), target);
+        redirect_row(chosen[3], bank0_row(chosen[3], 0), target);
+        same_index_beats++;
+      end
+      bursts_sent++;
+      foreach (chosen[n])
+        burst_list.push_back(chosen[n]);
+      return;
+    end
+
+    foreach (order[n])
+      if (bank0_count(order[n]) == 2)
+        burst_list.push_back(order[n]);
+    foreach (order[n])
+      if (bank0_count(order[n]) != 2)
+        burst_list.push_back(order[n]);
   endfunction
 
   // Check one tile against the rulebook and the loaded features
@@ -164,13 +258,34 @@ module array_model
     end
   endfunction
 
+  function automatic bit holds_voxel(int voxel);
+    for (int j = 0; j < 4; j++)
+      if (arr_tile_mask[j] && int'(arr_tile_index[10*j +: 10]) == voxel)
+        return 1;
+    return 0;
+  endfunction
+
   // Pick the beat to present next, or -1
   function automatic int choose_beat();
     int best;
     int best_due;
+    int due;
     logic shares;
     best = -1;
     best_due = 0;
+
+    if (mode == ARRAY_BURST) begin
+      if (!releasing)
+        return -1;
+      if (burst_list.size() == 0) begin
+        if (core_cycle < burst_next_edge)
+          return -1;
+        plan_burst();
+      end
+      if (burst_list.size() == 0)
+        return -1;
+      return burst_list.pop_front();
+    end
 
     if (mode == ARRAY_SPACED) begin
       if (!releasing || core_cycle < next_present_edge)
@@ -194,14 +309,24 @@ module array_model
       return best;
     end
 
+    // Return the beats that are not held at least HOLD_GAP cycles apart, so that each meets
+    // idle banks and the held beats alone decide what the write-combining buffers do.
+    if (mode == ARRAY_HOLD && !hold_release && core_cycle < next_present_edge)
+      return -1;
+
     for (int s = 0; s < SLOTS; s++) begin
       if (!slot_used[s] || slot_due[s] > core_cycle + 1)
         continue;
-      if (slot_held[s] && !hold_release)
+      if (slot_held[s] >= 0 && !hold_release)
         continue;
-      if (best < 0 || slot_due[s] < best_due) begin
+      // held beats go back in their order, after every other beat
+      if (slot_held[s] >= 0)
+        due = core_cycle + 1 + slot_held[s];
+      else
+        due = slot_due[s];
+      if (best < 0 || due < best_due) begin
         best = s;
-        best_due = slot_due[s];
+        best_due = due;
       end
     end
     return best;
@@ -226,6 +351,8 @@ module array_model
       stall_cycles = 0;
       releasing = 0;
       gap_step = 0;
+      burst_list.delete();
+      burst_next_edge = 0;
       last_tile_edge = core_cycle;
       random_state = seed ^ 32'h9e3779b9;
       arr_req_valid <= 0;
@@ -252,6 +379,8 @@ module array_model
           latency = core_cycle - request_edges[0];
           void'(request_edges.pop_front());
           if (mode == ARRAY_LIGHT && requests_waiting == 1) begin
+            if (tile_latency_count == 0 || latency < tile_latency_min)
+              tile_latency_min = latency;
             tile_latency_count++;
             if (latency > tile_latency_max)
               tile_latency_max = latency;
@@ -284,15 +413,17 @@ module array_model
           slot_phase[free] = phase_count - 1;
           slot_order[free] = arrivals;
           arrivals++;
-          slot_held[free] = 0;
-          if (mode == ARRAY_HOLD && hold_mask == 0 && int'(arr_tile_offset) == hold_offset
-              && int'(arr_tile_group) == group_count - 1) begin
-            slot_held[free] = 1;
-            hold_mask = arr_tile_mask;
-            hold_index = arr_tile_index;
-            $display("array: holding the tile of offset %0d, mask %b, indices %0d %0d", hold_offset,
-                     arr_tile_mask, arr_tile_index[9:0], arr_tile_index[19:10]);
-          end
+          slot_held[free] = -1;
+          for (int h = 0; h < HOLD_BEATS; h++)
+            if (mode == ARRAY_HOLD && hold_offset[h] >= 0 && hold_mask[h] == 0 && slot_held[free] < 0
+                && int'(arr_tile_offset) == hold_offset[h] && int'(arr_tile_group) == group_count - 1
+                && (hold_voxel[h] < 0 || holds_voxel(hold_voxel[h]))) begin
+              slot_held[free] = h;
+              hold_mask[h] = arr_tile_mask;
+              hold_index[h] = arr_tile_index;
+              $display("array: holding the tile of offset %0d, mask %b, indices %0d %0d, to return %0d", hold_offset[h],
+                       arr_tile_mask, arr_tile_index[9:0], arr_tile_index[19:10], h);
+            end
           used_count++;
         end
       end
@@ -306,8 +437,11 @@ module array_model
           phase_last_partial[slot_phase[presented]] = core_cycle;
           phase_pairs[slot_phase[presented]] += rows;
         end
-        if (slot_held[presented])
-          hold_edge = core_cycle;
+        if (slot_held[presented] >= 0)
+          hold_edge[slot_held[presented]] = core_cycle;
+        if ((arr_part_mask[0] && arr_part_index[1:0] == 2'd0) || (arr_part_mask[1] && arr_part_index[11:10] == 2'd0)
+            || (arr_part_mask[2] && arr_part_index[21:20] == 2'd0) || (arr_part_mask[3] && arr_part_index[31:30] == 2'd0))
+          bank0_beats++;
         for (int j = 0; j < 4; j++)
           if (arr_part_mask[j]) begin
             o = int'(arr_part_index[10*j +: 10]);
@@ -325,6 +459,10 @@ module array_model
           gap_step = gap_step % 5 + 1;
           next_present_edge = core_cycle + gap_step - 1;
         end
+        if (mode == ARRAY_BURST && burst_list.size() == 0)
+          burst_next_edge = core_cycle + BURST_GAP;
+        if (mode == ARRAY_HOLD)
+          next_present_edge = core_cycle + HOLD_GAP - 1;
       end else begin
         quiet_cycles++;
       end
@@ -354,10 +492,11 @@ module array_model
       // tile ready
       arr_tile_ready <= chance(tile_ready_percent);
 
-      // spaced release starts once a pool has gathered
-      if (mode == ARRAY_SPACED) begin
+      // spaced and burst release start once a pool has gathered
+      if (mode == ARRAY_SPACED || mode == ARRAY_BURST) begin
         if (!releasing && used_count > 0
-            && (used_count >= SPACED_POOL || core_cycle - last_tile_edge >= SPACED_QUIET)) begin
+            && (used_count >= (mode == ARRAY_SPACED ? SPACED_POOL : BURST_POOL)
+                || core_cycle - last_tile_edge >= SPACED_QUIET)) begin
           releasing = 1;
           next_present_edge = core_cycle;
         end

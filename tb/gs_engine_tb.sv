@@ -4,9 +4,12 @@ module gs_engine_tb;
   timeunit 1ns;
   timeprecision 1ps;
   import gs_tb_pkg::*;
+  import gs_pkg::WCB_ENTRIES;
 
   localparam real RING_HALF_NS = 2.0;
-  localparam int PARTIAL_LATENCY_BOUND = 9;
+  localparam int TILE_LATENCY = 6;
+  localparam int PARTIAL_LATENCY = 6;
+  localparam int MIN_BURSTS = 12;
 
   // clocks and resets
   real period_ns = 0.889;
@@ -57,7 +60,8 @@ module gs_engine_tb;
   int          tile_ready_percent = 100;
   int          latency_min = 4;
   int          latency_max = 16;
-  int          hold_offset = -1;
+  int          hold_offset [HOLD_BEATS] = '{-1, -1, -1};
+  int          hold_voxel [HOLD_BEATS] = '{-1, -1, -1};
   logic        hold_release = 0;
   int          request_ready_percent = 100;
   int          load_valid_percent = 100;
@@ -148,6 +152,7 @@ module gs_engine_tb;
     .latency_min        (latency_min),
     .latency_max        (latency_max),
     .hold_offset        (hold_offset),
+    .hold_voxel         (hold_voxel),
     .hold_release       (hold_release),
     .seed               (seed)
   );
@@ -590,81 +595,200 @@ module gs_engine_tb;
     place(11, 30, 10, 10);
   endfunction
 
-  // Run a tile whose beat of one offset is held back and returned last, and give its write latency
-  task automatic held_beat_latency(input int offset, input int row, input int drain_delay, input int tiles_after,
-                                   input string what, output int latency);
+  // Voxels 0 and 4 of bank 0 with a neighbour each along +x (voxels 1 and 6) and +y (voxels 2
+  // and 7), the rest copies of voxel 0. Offsets 14 and 16 each give one tile with both of
+  // them, the other tiles hold at most one partial for bank 0.
+  function automatic void place_merge_tile();
+    for (int i = 0; i < 8; i++)
+      place(i, 0, 0, 0);
+    place(1, 1, 0, 0);
+    place(2, 0, 1, 0);
+    place(4, 10, 0, 0);
+    place(6, 11, 0, 0);
+    place(7, 10, 1, 0);
+  endfunction
+
+  int drain_delay [MAX_VOXELS];
+
+  // Run a tile whose partials are all written long before dma_dr_start is given, and keep the
+  // distance from the sampled start to each drain row
+  task automatic calibrate_drain(input int voxels, input int tiles_after, input string what);
+    array_mode = ARRAY_LIGHT;
+    start_early = 0;
+    start_now = 0;
+    prepare_tile(voxels, 1, what);
+    start_tile();
+    while (pairs_returned != pair_count)
+      @(posedge clk_core);
+    wait_core(64);
+    start_now = 1;
+    wait_drain(tiles_after);
+    start_now = 0;
+    check_tile_record();
+    check_done_registers(tiles_after);
+    for (int r = 0; r < voxels; r++)
+      drain_delay[r] = drain_row_edge[r] - drain_start_edge;
+    $display("drain start sampled at %0d, row 0 at %0d, row %0d at %0d", drain_start_edge, drain_row_edge[0],
+             voxels - 1, drain_row_edge[voxels - 1]);
+  endtask
+
+  function automatic int held_rows(input int h);
+    return hold_offset[h] < 0 ? 0 : int'(hold_mask[h][0]) + int'(hold_mask[h][1]) + int'(hold_mask[h][2])
+                                    + int'(hold_mask[h][3]);
+  endfunction
+
+  // Run a tile whose beats named in hold_offset and hold_voxel are held back and returned last,
+  // back to back in that order. The write edge of the last partial follows from the drain beat
+  // of row. Give its distance from the last held beat.
+  task automatic held_beat_latency(input int row, input int tiles_after, input string what, output int latency);
     int write_edge;
+    int last;
+    bit waiting;
     array_mode = ARRAY_HOLD;
-    hold_offset = offset;
+    last = 0;
+    for (int h = 0; h < HOLD_BEATS; h++)
+      if (hold_offset[h] >= 0)
+        last = h;
     hold_release = 0;
     start_early = 1;
-    prepare_tile(12, 1, what);
+    prepare_tile(voxel_count, 1, what);
     start_tile();
-    while ((hold_mask == 0 || pairs_returned + (hold_mask[0] + hold_mask[1] + hold_mask[2] + hold_mask[3]) != pair_count)
-           && drains_done < tiles_after)
+    waiting = 1;
+    while (waiting && drains_done < tiles_after) begin
       @(posedge clk_core);
-    if (hold_mask == 0)
-      report_error($sformatf("no tile of offset %0d came to hold back", offset));
+      waiting = pairs_returned + held_rows(0) + held_rows(1) + held_rows(2) != pair_count;
+      for (int h = 0; h <= last; h++)
+        if (hold_mask[h] == 0)
+          waiting = 1;
+    end
+    for (int h = 0; h <= last; h++)
+      if (hold_mask[h] == 0)
+        report_error($sformatf("no tile of offset %0d came to hold back", hold_offset[h]));
     wait_core(64);
     hold_release = 1;
     wait_drain(drains_done + 1);
     hold_release = 0;
     check_tile_record();
     check_done_registers(tiles_after);
-    write_edge = drain_row_edge[row] - drain_delay - 1;
-    latency = write_edge - hold_edge;
-    $display("%s: beat mask %b indices %0d %0d accepted at %0d, drain row %0d at %0d, write at %0d, latency %0d",
-             what, hold_mask, hold_index[9:0], hold_index[19:10], hold_edge, row, drain_row_edge[row], write_edge, latency);
+    for (int h = 1; h <= last; h++)
+      if (hold_edge[h] != hold_edge[h-1] + 1)
+        report_error($sformatf("held beats accepted at %0d and %0d, not one edge apart", hold_edge[h-1], hold_edge[h]));
+    write_edge = drain_row_edge[row] - drain_delay[row] - 1;
+    latency = write_edge - hold_edge[last];
+    $display("%s: last beat mask %b indices %0d %0d accepted at %0d, drain row %0d at %0d, write at %0d, latency %0d",
+             what, hold_mask[last], hold_index[last][9:0], hold_index[last][19:10], hold_edge[last], row,
+             drain_row_edge[row], write_edge, latency);
+    for (int h = 0; h < HOLD_BEATS; h++) begin
+      hold_offset[h] = -1;
+      hold_voxel[h] = -1;
+    end
+  endtask
+
+  task automatic check_latency(input int value, input int wanted, input string what);
+    if (value != wanted)
+      report_error($sformatf("partial latency %0d for %s, specified %0d", value, what, wanted));
+  endtask
+
+  task automatic check_alone(input int h, input int voxel);
+    int rows;
+    rows = 0;
+    for (int j = 0; j < 4; j++)
+      if (hold_mask[h][j] && hold_index[h][10*j +: 2] == 2'd0)
+        rows += hold_index[h][10*j +: 10] == 10'(voxel) ? 1 : 2;
+    if (rows != 1)
+      report_error($sformatf("held beat %0d has mask %b indices %h, expected voxel %0d as its only bank-0 row", h,
+                             hold_mask[h], hold_index[h], voxel));
+  endtask
+
+  task automatic check_held(input int h, input logic [3:0] mask, input int lower, input int upper, input string what);
+    if (hold_mask[h] != mask || hold_index[h][9:0] != 10'(lower) || (mask[1] && hold_index[h][19:10] != 10'(upper)))
+      report_error($sformatf("held beat %0d has mask %b indices %0d %0d, expected %s", h, hold_mask[h],
+                             hold_index[h][9:0], hold_index[h][19:10], what));
   endtask
 
   task automatic test_latency();
-    int delay_row7;
-    int delay_row11;
     int single;
     int second;
+    int single_near;
+    int second_near;
+    int leaving;
+    int behind;
+    int voxel_r;
+    int voxel_x;
+    int tiles;
 
     place_latency_tile();
     configure(12, 1);
 
-    // idle banks: the drain delay from dma_dr_start
-    array_mode = ARRAY_LIGHT;
-    start_early = 0;
-    start_now = 0;
-    prepare_tile(12, 1, "latency tile with a late drain start");
-    start_tile();
-    while (pairs_returned != pair_count)
-      @(posedge clk_core);
-    wait_core(64);
-    start_now = 1;
-    wait_drain(1);
-    start_now = 0;
-    check_tile_record();
-    check_done_registers(1);
-    delay_row7 = drain_row_edge[7] - drain_start_edge;
-    delay_row11 = drain_row_edge[11] - drain_start_edge;
-    $display("drain start sampled at %0d, row 7 at %0d, row 11 at %0d", drain_start_edge, drain_row_edge[7],
-             drain_row_edge[11]);
+    // idle banks: the drain delay from dma_dr_start, and the tile latency
+    calibrate_drain(12, 1, "latency tile with a late drain start");
     if (tile_latency_count == 0)
       report_error("no tile latency measured");
+    else if (tile_latency_min != TILE_LATENCY || tile_latency_max != TILE_LATENCY)
+      report_error($sformatf("tile latency %0d to %0d cycles, specified %0d", tile_latency_min, tile_latency_max,
+                             TILE_LATENCY));
 
     // one partial for bank 3, then two partials for bank 3 in one beat
-    held_beat_latency(16, 11, delay_row11, 2, "latency tile, one partial for bank 3", single);
-    if (hold_mask != 4'b0001 || hold_index[9:0] != 11)
-      report_error($sformatf("held beat mask %b index %0d, expected one row for voxel 11", hold_mask, hold_index[9:0]));
-    held_beat_latency(14, 7, delay_row7, 3, "latency tile, two partials for bank 3", second);
-    if (hold_mask != 4'b0011 || hold_index[9:0] % 4 != 3 || hold_index[19:10] % 4 != 3)
-      report_error($sformatf("held beat mask %b indices %0d %0d, expected two rows for bank 3",
-                             hold_mask, hold_index[9:0], hold_index[19:10]));
+    hold_offset[0] = 16;
+    held_beat_latency(11, 2, "latency tile, one partial for bank 3", single);
+    check_held(0, 4'b0001, 11, 0, "one row for voxel 11");
+    hold_offset[0] = 14;
+    held_beat_latency(7, 3, "latency tile, two partials for bank 3", second);
+    check_held(0, 4'b0011, 3, 7, "rows for voxels 3 and 7");
 
-    $display("tile latency %0d cycles over %0d tiles (specified 6); partial latency %0d, second partial of a bank %0d (specified 6 and 7)",
-             tile_latency_max, tile_latency_count, single, second);
+    // one partial for bank 0, alone in the last beat
+    hold_offset[0] = 10;
+    held_beat_latency(8, 4, "latency tile, one partial for bank 0", single_near);
+    check_held(0, 4'b0001, 8, 0, "one row for voxel 8");
+
+    // The beats of offsets 14 and 16 carry X and R for bank 0, R on the higher row, since the
+    // stream follows the hash slots of the outputs.
+    place_merge_tile();
+    configure(8, 1);
+    calibrate_drain(8, 5, "merge tile with a late drain start");
+    voxel_r = home_slot(coord_word[4]) > home_slot(coord_word[0]) ? 4 : 0;
+    voxel_x = 4 - voxel_r;
+    hold_offset[0] = 14;
+    held_beat_latency(voxel_r, 6, "merge tile, two partials for bank 0", second_near);
+    check_held(0, 4'b0011, voxel_x, voxel_r, "rows for voxels X and R");
+
+    // R's entry is chosen to drain in the cycle that R arrives again alone. The new partial
+    // takes an entry of its own, drained one cycle later, so its write comes one edge after
+    // that of the second partial of a beat.
+    hold_offset = '{14, 13, -1};
+    hold_voxel = '{-1, voxel_r, -1};
+    held_beat_latency(voxel_r, 7, "merge tile, R again as its entry leaves", leaving);
+    check_alone(1, voxel_r);
+
+    // X and R, then X and R again, then R alone. The second R waits in an entry behind the
+    // head, and the last R merges into it, so the write of that entry is the last, 7 edges
+    // after the last beat. Each such tile takes three entries of bank 0, so eight tiles in a
+    // row find R's entry at each place in the buffer once.
+    tiles = 7;
+    for (int n = 0; n < WCB_ENTRIES; n++) begin
+      tiles++;
+      hold_offset = '{14, 16, 13};
+      hold_voxel = '{-1, -1, voxel_r};
+      held_beat_latency(voxel_r, tiles, "merge tile, R merged behind the head", behind);
+      check_held(1, 4'b0011, voxel_x, voxel_r, "rows for voxels X and R");
+      check_alone(2, voxel_r);
+      check_latency(behind, PARTIAL_LATENCY + 1, "a partial merged into an entry behind the head");
+    end
+
+    $display("tile latency %0d cycles over %0d tiles (specified %0d); partial latency %0d and %0d in bank 3, %0d and %0d in bank 0 (specified 6 and 7), %0d against a leaving entry and %0d merged behind the head (7)",
+             tile_latency_max, tile_latency_count, TILE_LATENCY, single, second, single_near, second_near, leaving, behind);
     $display("FIGURE tile_latency_cycles %0d", tile_latency_max);
-    $display("FIGURE partial_latency_cycles %0d", single > second ? single : second);
-    if (single > PARTIAL_LATENCY_BOUND || second > PARTIAL_LATENCY_BOUND)
-      report_error($sformatf("partial latency %0d and %0d, bound %0d", single, second, PARTIAL_LATENCY_BOUND));
-    if (single < 1 || second < 1)
-      report_error("partial latency below one cycle: the drain did not wait for the held partial");
+    $display("FIGURE partial_latency_cycles %0d", max_of(max_of(single, second), max_of(single_near, second_near)));
+    check_latency(single, PARTIAL_LATENCY, "one partial for bank 3");
+    check_latency(second, PARTIAL_LATENCY + 1, "the second partial for bank 3 in one beat");
+    check_latency(single_near, PARTIAL_LATENCY, "one partial for bank 0");
+    check_latency(second_near, PARTIAL_LATENCY + 1, "the second partial for bank 0 in one beat");
+    check_latency(leaving, PARTIAL_LATENCY + 1, "a partial whose row leaves the buffer as it arrives");
   endtask
+
+  function automatic int max_of(input int a, input int b);
+    return a > b ? a : b;
+  endfunction
 
   task automatic test_conflict();
     // a 3x3x3 cube in input bank 0, every other voxel alone
@@ -679,6 +803,29 @@ module gs_engine_tb;
       report_error("conflict tile does not give the conflicts it was made for");
   endtask
 
+  // A 3x3x3 cube whose only bank-0 voxels are the centre (voxel 0) and the two faces along x
+  // (voxels 4 and 8), so that many tiles carry two partials for bank 0. The other bank-0
+  // indices copy the centre.
+  function automatic void place_burst_tile();
+    int index;
+    int position;
+    index = 1;
+    for (int p = 0; p < 27; p++) begin
+      case (p)
+        13: position = 0;
+        14: position = 4;
+        12: position = 8;
+        default: begin
+          position = index;
+          index += index % 4 == 3 ? 2 : 1;
+        end
+      endcase
+      place(position, 80 + p % 3, 90 + (p / 3) % 3, 100 + p / 9);
+    end
+    for (int i = 12; i < 32; i += 4)
+      place(i, 81, 91, 101);
+  endfunction
+
   task automatic test_same_row();
     array_mode = ARRAY_SPACED;
     place_box(0, 27, 80, 90, 100, 3, 3, 32'h5eed0005);
@@ -688,6 +835,15 @@ module gs_engine_tb;
       if (row_distance_count[d] < 3)
         report_error($sformatf("partials to one row %0d cycles apart seen only %0d times", d, row_distance_count[d]));
     end
+
+    // bursts of four beats into an idle bank 0
+    array_mode = ARRAY_BURST;
+    place_burst_tile();
+    run_tile(32, 4, "bank-0 burst tile", 2);
+    $display("bursts of four beats with two bank-0 rows: %0d, beats with one voxel on both bank-0 rows: %0d",
+             bursts_sent, same_index_beats);
+    if (bursts_sent < MIN_BURSTS || same_index_beats < MIN_BURSTS / 2)
+      report_error($sformatf("burst tile gave only %0d bursts and %0d same-index beats", bursts_sent, same_index_beats));
   endtask
 
   task automatic test_lone();
@@ -834,9 +990,15 @@ module gs_engine_tb;
     write_register(REG_CTRL, 16'h0001);
     write_register(REG_VOXELS, 16'h0002);
     write_register(REG_CTRL, 16'h0001);
+
+    // a lone GROUPS write once those transfers are through, which must send one of its own
+    wait_ring(32);
+    write_register(REG_GROUPS, 16'h0002);
+    if (drains_done != 0)
+      report_error("the first ring tile ended before the GROUPS write was acknowledged");
     wait_drain(1);
     check_tile_record();
-    prepare_tile(2, 1, "held start with VOXELS 2");
+    prepare_tile(2, 2, "held start with VOXELS 2 and GROUPS 2");
     wait_drain(2);
     check_tile_record();
     wait_ring(300);
@@ -851,6 +1013,7 @@ module gs_engine_tb;
 
   task automatic test_reset_core();
     logic [31:0] answer;
+    int seen;
     place_cloud(0, 48, 120, 130, 140, 5, 5, 4, 32'h5eed000a);
 
     // reset in the coordinate load, after an odd number of writes
@@ -871,6 +1034,12 @@ module gs_engine_tb;
     start_tile();
     while (pairs_issued < pair_count / 2)
       @(posedge clk_core);
+
+    // reset while bank 0 holds partials in its pipeline
+    seen = bank0_beats;
+    while (bank0_beats == seen)
+      @(posedge clk_core);
+    wait_core(2);
     pulse_core_reset(12);
     ring_word_at({RING_WRITE, 6'd0, REG_VOXELS, 16'd32}, 0, answer);
     writes_since_reset++;

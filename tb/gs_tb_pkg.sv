@@ -16,6 +16,8 @@ package gs_tb_pkg;
   localparam int ARRAY_LIGHT = 1;
   localparam int ARRAY_SPACED = 2;
   localparam int ARRAY_HOLD = 3;
+  localparam int ARRAY_BURST = 4;
+  localparam int HOLD_BEATS = 3;
 
   // reference commands
   localparam int REFERENCE_BUILD = 0;
@@ -90,11 +92,15 @@ package gs_tb_pkg;
   int drain_row_edge [MAX_VOXELS];
   int drain_last_edge = 0;
   int tile_latency_max = 0;
+  int tile_latency_min = 0;
   int tile_latency_count = 0;
-  int hold_edge = 0;
-  logic [3:0] hold_mask = '0;
-  logic [39:0] hold_index = '0;
+  int hold_edge [HOLD_BEATS];
+  logic [3:0] hold_mask [HOLD_BEATS];
+  logic [39:0] hold_index [HOLD_BEATS];
   int row_distance_count [6];
+  int bursts_sent = 0;
+  int bank0_beats = 0;
+  int same_index_beats = 0;
 
   function automatic void report_error(string text);
     error_count++;

@@ -223,11 +223,15 @@ module reference
     drain_last_edge = -1;
     for (int r = 0; r < MAX_VOXELS; r++)
       drain_row_edge[r] = -1;
-    hold_edge = -1;
-    hold_mask = '0;
-    hold_index = '0;
+    for (int h = 0; h < HOLD_BEATS; h++) begin
+      hold_edge[h] = -1;
+      hold_mask[h] = '0;
+      hold_index[h] = '0;
+    end
     for (int d = 0; d < 6; d++)
       row_distance_count[d] = 0;
+    bursts_sent = 0;
+    same_index_beats = 0;
   endfunction
 
   // Report every pair of the tile that the array never received

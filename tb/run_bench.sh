@@ -4,7 +4,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-build=build/bench
+build=${BENCH_BUILD:-build/bench}
 jobs=${BENCH_JOBS:-4}
 period_ns=0.889
 all_runs=(smoke workload latency conflict same_row lone backpressure overflow ring reset_core reset_ring faces)
