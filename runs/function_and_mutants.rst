@@ -41,18 +41,28 @@ the smoke run passes on the Yosys view (commit 8490a6c).
 Mutant scores
 -------------
 
-================  ===========  ============  ===================================
-level             all (bar 26  control (bar  survivors
-                  of 30)       14 of 20)
-================  ===========  ============  ===================================
-``gs_engine``     25 of 30     19 of 20      6 (hash walker owner, a WCB adder
-                                             bit, clear address bit, a ring
-                                             address constant, a clock gate
-                                             enable, a place-pass state match)
-``gs_bank``       26 of 30     17 of 20      7 (merge into the leaving entry,
-                                             clear address bit, read enables,
-                                             lone port-b bypass, a slice reset)
-================  ===========  ============  ===================================
+=====================  ===========  ============  =============================================
+run                    all (bar 26  control (bar  survivors
+                       of 30)       14 of 20)
+=====================  ===========  ============  =============================================
+``gs_bank``, 8490a6c   24 of 30     16 of 20      merges of port a into a middle entry, a
+                                                  port-b merge beside port a's row, a negative
+                                                  port-b merge sum, an early ``ctl_idle``, and
+                                                  six that no port shows
+``gs_bank``, 9c48b01   28 of 30     17 of 20      read enables, a clear address bit, a lone
+                                                  port-b bypass, one slice's reset
+``gs_engine``,         25 of 30     19 of 20      hash walker queue, a WCB adder bit, clear
+8490a6c                                           address bit, a ring address constant, a
+                                                  clock gate enable, a place-pass state match
+``gs_engine``,         26 of 30     19 of 20      the same less the ring address constant
+9c48b01
+=====================  ===========  ============  =============================================
 
-Those are the runs after commit 8490a6c. The survivors and the tests written for them are in
-the verification plan.
+The runs at 8490a6c are ``signoff run ... --only mutants`` on the testbench of that commit. The
+testbench of 9c48b01 checks both latencies exactly (6 cycles, 7 for the second partial of a
+bank, and 7 for the two write-combining cases that the bank rules give), fills one bank's
+write-combining buffer with bursts of same-row beats with negative sums, puts the row being
+merged into at each of the eight buffer places, and writes ``GROUPS`` alone after a held start.
+Its runs take 24.7 s of simulation. The top passes with no margin, so a change of the RTL that
+moves the draw can fail it. The survivors left, with the reason each cannot be seen at the
+ports, are in the verification plan.
