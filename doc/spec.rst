@@ -195,11 +195,16 @@ only if the workload run measures at least 2.5 pairs a cycle with it.
 Partition area
 ~~~~~~~~~~~~~~
 
-A partition of about 80 x 140 um has 11,200 um\ :sup:`2`. Its nine macros take
-2,949 um\ :sup:`2`, which leaves about 8,250 um\ :sup:`2` for cells, and 54% of that is about
-4,450 um\ :sup:`2`. That holds 21,000 cells at an average of 0.21 um\ :sup:`2` a cell. The
-height of 140 um is set by the column of four accumulator macros (134.4 um) with their halos.
-The outline is fixed at RTL freeze from the measured area of the first synthesis at 54%.
+Utilization is measured as sign-off measures it: standard cells, taps and macros together over
+the core area. The height of about 140 um is set by the column of four accumulator macros
+(134.4 um) with a strip for the north port registers. The width then brings the partition to
+54%. With the first synthesis (about 3,170 um\ :sup:`2` of cells and 2,949 um\ :sup:`2` of
+macros) that gives a partition of about 80 x 140 um, the plan's first estimate. The flow derives
+the outline from the synthesized area at every run, and the outline is fixed at RTL freeze. The
+floorplan document gives the figures of each run.
+
+Measured against the area left beside the macros instead, 54% would give a partition only about
+63 um wide and a north band too shallow for the scatter lanes, so that reading is not used.
 
 Tiles in flight
 ~~~~~~~~~~~~~~~
