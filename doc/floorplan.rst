@@ -16,14 +16,20 @@ target                    what it builds
 ========================  ==================================================================
 ``bank-synth``            ``build/gs_bank/1_synth.v``, and the cell count line
 ``bank-floorplan``        ``2_floorplan.odb``: outline, macros, taps and pins
+``bank-scan-replace``     ``2_1_scan.odb``: every flop swapped for its scan twin
 ``bank-pdn``              ``3_pdn.odb``: power grid
-``bank-place``            ``4_place.odb``: placed and repaired at the slow corner
+``bank-global``           ``4_global.odb``: global placement
+``bank-scan-stitch``      ``4_1_scan.odb`` and ``4_1_scan.v``: scan chains stitched along the
+                          global placement, and ``reports/scan_chains.txt``
+``bank-place``            ``4_place.odb``: port buffers, repair and legalization at the slow
+                          corner
 ``bank-grt``              ``5_grt.odb``: global route
 ``bank-abstract``         ``views/gs_bank.lef`` and ``views/gs_bank_SS.lib``, ``_FF.lib``,
                           ``_TT.lib`` for the top
 ``bank-check``            the floorplan and settings check on the placed partition
 ``top-synth`` to          the same stages for ``build/gs_engine``, with the partition read
 ``top-grt``               as a black box from its views
+``scan-shift``            the scan shift simulation of both levels (see the scan document)
 ``top-check``             the floorplan and settings check on the placed top
 ``flow-ci``               the partition through placement, then ``bank-check``
 ========================  ==================================================================
@@ -39,6 +45,21 @@ settings, the RTL, the SDC files or the database before it. The runner ``flow/st
 them and keeps the hash beside the stage's database, because the file dates of a fresh checkout
 mean nothing. A stage whose inputs are unchanged prints its summary lines again and stops.
 Each stage writes its log to ``build/LEVEL/logs`` and its reports to ``build/LEVEL/reports``.
+
+The stages run in this order at both levels, each reading the database of the stage before:
+
+#. synthesis (``1_synth.v``)
+#. floorplan (``2_floorplan.odb``)
+#. scan replacement (``2_1_scan.odb``)
+#. power grid (``3_pdn.odb``)
+#. global placement (``4_global.odb``)
+#. scan stitching (``4_1_scan.odb``)
+#. port buffers, repair and legalization (``4_place.odb``)
+#. global route (``5_grt.odb``)
+
+The partition's views are written from its ``4_place.odb``, after stitching, because the top
+needs the timing arcs from ``clk_core`` to the partition's ``scan_out`` pins. Without them the
+top's ``scan_out[39:8]`` would be unconstrained.
 
 Synthesis
 ---------
@@ -71,19 +92,31 @@ The partition's height is set by its accumulator columns: four ``fakeregfile_128
 Rounded up to 2.16 um (8 rows and 45 M4 tracks), the core is 140.4 um tall. Two rows of margin
 north and south keep the edge rails inside the die, so the die is 141.48 um tall.
 
-The width brings the cells and macros to 54% of the core, which is how sign-off measures
-utilization (cells, taps and macros over the core):
+The width brings the cells, taps and macros to 54% of the core, which is how sign-off measures
+utilization (cells, taps and macros over the core). Every flop is replaced by its scan twin right
+after the floorplan, and the scan flop is 1.35 um wide against 1.08 um, so the floorplan counts
+each flop at its scan twin's area. The taps are estimated as two endcaps a row and one tap every
+50 um of row, because the taps alternate between rows. The floorplan stage prints these figures
+(``make bank-floorplan``):
 
-============================  ==================
-item                          value
-============================  ==================
-standard cells, synthesized   3,169 um\ :sup:`2`
-macros (8 + 1)                2,949 um\ :sup:`2`
-core at 54%                   11,330 um\ :sup:`2`
-width, 11,330 / 140.4         80.70 um
-width on the 0.432 um step    80.784 um
-utilization                   53.9%
-============================  ==================
+==================================  ==================
+item                                value
+==================================  ==================
+standard cells, synthesized         3,169 um\ :sup:`2`
+with 4,716 flops at scan width      3,513 um\ :sup:`2`
+taps, estimated (placed)            57 (51) um\ :sup:`2`
+macros (8 + 1)                      2,949 um\ :sup:`2`
+core at 54%                         12,072 um\ :sup:`2`
+width, 12,072 / 140.4               85.98 um
+width on the 0.432 um step          86.400 um
+utilization with the placed taps    53.7%
+==================================  ==================
+
+::
+
+   FLOW gs_bank cells 3169 um2 as synthesized, 3513 um2 with 4716 flops at scan width
+   FLOW gs_bank outline 86.400 x 140.400 um, standard cells 3513 um2, taps 57 um2 (estimate), macros 2949 um2, utilization 53.7%
+   FLOW gs_bank utilization 53.7% with 1742 taps (51 um2) and scan flops
 
 The 0.432 um step is a whole number of sites (0.054 um) and of M3 and M5 tracks, so that the
 partition's pins stay on the top's tracks.
@@ -131,7 +164,7 @@ south    ``ld_*``, ``dr_*``, ``ctl_*``,               344     between the two co
 west     ``scan_in``, ``scan_out``                    16      above the west column
 =======  ===========================================  ======  ================================
 
-The 606 north pins need 58 um of edge at two M5 tracks each, nearly all of the 62 um left
+The 606 north pins need 58 um of edge at two M5 tracks each, most of the 68 um left
 beside ``u_rows``. M3 doubles the slots, so that the pins can be spread.
 
 Power grid
@@ -150,20 +183,23 @@ Die
 ~~~
 
 The partition row starts at x = 100 um, past the west column, and about 20 um above the south
-edge (19.44 um, on the 2.16 um step). The partitions stand 91.152 um apart, their 80.784 um width
+edge (19.44 um, on the 2.16 um step). The partitions stand 96.768 um apart, their 86.4 um width
 and 10 um rounded up to the 0.432 um step, so the plain channels are 10.368 um wide. With 10 um
-of margin on the east, the die is 2:1:
+of margin on the east, the die is 2:1 (``make top-floorplan``):
 
 =========================================  ===============
 item                                       value
 =========================================  ===============
-row width, 3 x 91.152 + 80.784             354.240 um
-die width, 100 + 354.24 + 10, rounded up   466.56 um
+row width, 3 x 96.768 + 86.4               376.704 um
+die width, 100 + 376.704 + 10, rounded up  488.16 um
 to 4.32 um
-die height, half the width                 233.28 um
+die height, half the width                 244.08 um
 south band under the row                   19.44 um
-north band over the row                    72.36 um
+north band over the row                    83.16 um
 =========================================  ===============
+
+The top's own cells, with every flop at its scan twin's area, take 5,757 um\ :sup:`2`, which is
+9.5% of the core left beside its macros and the partitions.
 
 The flow stops if the height cannot hold the row, 20 um below it and the 65 um north band, or if
 a channel is wider than 12 um.
@@ -202,14 +238,16 @@ abstract blocks M1 to M5 over its whole area.
 Placement
 ---------
 
-Placement is timing driven at the slow corner with the functional SDC. Global placement targets
-a density of 0.62, then the ports get buffers, ``repair_design`` fixes slew, capacitance and
-fanout, and ``repair_timing`` repairs setup. Cells are legalized, setup is repaired once more and
+Placement is timing driven at the slow corner with the functional SDC, and runs as two stages of
+``flow/place.tcl`` (``PLACE_STEP=global`` and ``PLACE_STEP=legal``) with the scan stitch between
+them. Global placement targets a density of 0.62 and writes ``4_global.odb``. The stitch orders
+the chains along that placement. The second stage reads ``4_1_scan.odb``, the ports get
+buffers, ``repair_design`` fixes slew, capacitance and fanout, and ``repair_timing`` repairs
+setup. Cells are legalized, setup is repaired once more and
 cells are legalized again. The repair uses the moves ``vt_swap,sizeup,swap,buffer,clone,split``
 and leaves out buffer removal, so that every port keeps the buffer that sign-off expects at it.
 Parasitics are estimated again after every step that adds buffers, because ``repair_timing``
-found nothing to change on nets without them. Scan is not inserted yet, but every flop already has
-a scan twin, so that the scan step can swap them in place.
+found nothing to change on nets without them.
 
 Global route
 ------------
@@ -243,10 +281,11 @@ track used, so their counts are an upper bound.
 Measured figures
 ----------------
 
-These figures come from ``make top-grt bank-grt bank-check top-check`` on the RTL of this
-checkout. Timing is at the slow corner with ideal clocks, and it rests on the typical-only
-macro views and, at the top, on the partition's timing model, so every slack here is an
-estimate.
+These figures come from ``make flow-ci THREADS=8`` (the partition through placement and
+``bank-check``), then ``make top-place THREADS=8`` and ``make top-check``, on the RTL of this
+checkout with scan inserted at both levels. Timing is at the slow corner with ideal clocks, and it
+rests on the typical-only macro views and, at the top, on the partition's timing model, so every
+slack here is an estimate.
 
 ==================================  ===================  ===================
 figure                              ``gs_bank``          ``gs_engine``
@@ -254,31 +293,33 @@ figure                              ``gs_bank``          ``gs_engine``
 cells after synthesis               20,871               36,281
 logic cells (no buffers or ties)    19,043               32,391
 flops                               4,716                7,729
+scan flops                          4,716                7,721
 SLVT share after synthesis          15.7%                10.3%
-core                                80.784 x 140.4 um    466.56 x 232.2 um
-utilization, placed                 56.3%
-cells after placement               22,911               39,462
-SLVT share after placement          11.2%                2.7%
-WNS / TNS after global placement    -76.6 / -16,588 ps   -86.4 / -16,337 ps
-WNS / TNS after placement           -8.6 / -552 ps       -20.6 / -3,546 ps
-WNS / TNS at global route           -53.8 / -7,766 ps    -108.2 / -21,746 ps
-router overflow, total              765 (712 gcells)     1,573 (1,019 gcells)
-worst edge window, router overflow                       50, ``u_bank1`` south
-                                                         edge at x = 245.1 um
-densest edge crossing                                    M5, 130 nets on 140
-                                                         tracks (93%),
-                                                         ``u_bank1`` south
-                                                         edge at x = 227.1 um
-M7 crossings of a north edge                             at most 20 nets on
-                                                         105 tracks (19%)
+core                                86.4 x 140.4 um      488.16 x 243.0 um
+utilization at the floorplan        53.7%
+utilization, placed                 55.8%
+cells after placement               23,430               40,341
+SLVT share after placement          11.4%                2.7%
+WNS / TNS after global placement    -111.4 / -27,255 ps  -103.1 / -12,608 ps
+WNS / TNS after stitching           -117.5 / -30,400 ps  -286.6 / -14,071 ps
+WNS / TNS after placement           -5.5 / -308 ps       -20.1 / -4,053 ps
+scan chains (flops)                 8 (589 or 590)       8 (965 or 966)
 ==================================  ===================  ===================
 
-At the top, the worst paths after placement run from ``arr_tile_ready`` into the tile
-reservation counter and ``arr_req_ready`` (-20.6 ps), and from the registered partition reset
-to ``u_bank3`` (-19.0 ps). The router's overflow (892 on M6, 381 on M4, 300 on M2) lies on the
-horizontal layers of the south band and over the south part of ``u_bank1``, where the four drain
-buses meet the load fan-out. The scatter lanes stay in the north band: no window of a north edge
-has more than 20 nets crossing it on M7.
+Before scan was part of the flow, the same netlists placed at -8.6 / -552 ps (partition, 56.3%
+on an outline 80.784 um wide) and -20.6 / -3,546 ps (top). The scan flops are slower, so global
+placement starts further behind, and repair closes most of it. At the top, the worst paths after
+stitching end at ``scan_out[2]`` and ``scan_out[0]`` (-286.6 ps), because the last flop of a
+chain can lie far from the west edge and drives the port over an unbuffered wire until the port
+buffers and ``repair_design`` are added.
+
+The partition's worst path after placement runs from ``u_wcb.stage_base_a[6]`` to
+``u_wcb.entry[7].data[31]`` (-5.5 ps). At the top, the worst paths run from ``arr_tile_ready``
+into the ``arr_tile_data`` registers (-20.1 ps).
+
+Global route was not run again with scan. Its figures from the last run without scan (total
+router overflow 765 in the partition and 1,573 at the top) are out of date, and you get new ones
+with ``make bank-grt top-grt``.
 
 Checks
 ------
@@ -301,9 +342,15 @@ channels               the top has four partitions and every channel is over 0 a
                        12 um wide
 routing_layers         signal settings, pins and route guides reach M5 at most in the
                        partition and M7 at the top, and supplies M5 and M9
-chains                 eight chains, none over 1,200 flops. Before scan insertion this item
-                       fails and says why
+chains                 eight chains of the level's own flops, none over 1,200, and every
+                       scan flop on one of them
 =====================  ======================================================================
+
+The chains are traced back from each ``scan_out``: through the driver of every net, through
+buffers, inverters and lockup latches, and from each scan flop on through its ``SI`` pin, until a
+``scan_in`` is reached. Repair buffers a flop's output for its functional loads, and a trace
+forward from ``scan_in`` can follow such a buffer and count a chain short. At the top, the
+outputs driven by a partition are left out, so that only the top's own eight chains are counted.
 
 The flow itself stops on four faults, which ``make flow-ci`` shows on every landing: an
 unconstrained endpoint or any other ``check_setup`` finding, an SDC name that matches nothing,

@@ -14,31 +14,26 @@ with the same edges. A chain changes clock only behind a lockup latch.
 Chains
 ------
 
-These are the figures of the first insertion, on databases built by the flow scripts from the
-current RTL. Every chain is balanced to within one flop of the others on its level.
+These figures come from the stitch reports of ``make flow-ci THREADS=8`` and
+``make top-place THREADS=8``, which insert scan as stages of the flow. Every chain is balanced to
+within one flop of the others on its level.
 
 =============  ==========  ======  ==================================  =======  ========
 level          scan flops  chains  chain lengths                       lockups  excluded
 =============  ==========  ======  ==================================  =======  ========
 ``gs_bank``    4,716       8       589 (chains 0 to 3), 590 (4 to 7)   0        0
-``gs_engine``  7,859       8       982 or 983                          1        8
+``gs_engine``  7,721       8       965 (chains 0 to 6), 966 (7)        1        8
 =============  ==========  ======  ==================================  =======  ========
 
 The top's chains:
 
-=====  ==============================================  ======  =========
-chain  clocks                                          length  inverting
-=====  ==============================================  ======  =========
-0      ``clk_core``                                    982     no
-1      ``clk_core``                                    983     yes
-2      ``clk_core``                                    982     no
-3      ``clk_core``                                    982     no
-4      ``clk_core``                                    982     no
-5      ``clk_core``                                    983     yes
-6      ``clk_core``                                    982     no
-7      122 on ``clk_ring``, lockup latch, 861 on       983     yes
-       ``clk_core``
-=====  ==============================================  ======  =========
+======  ==============================================  ======  =========
+chain   clocks                                          length  inverting
+======  ==============================================  ======  =========
+0 to 6  ``clk_core``                                    965     yes
+7       122 on ``clk_ring``, lockup latch, 844 on       966     no
+        ``clk_core``
+======  ==============================================  ======  =========
 
 Chain 7 always starts with the ``clk_ring`` flops. The ring domain holds far fewer flops than a
 chain, so the chain continues on ``clk_core`` behind the lockup latch ``scan_lockup_7``. The
@@ -75,7 +70,15 @@ clocks start and do not disturb the shift. The partition has no flop with an asy
 Insertion in the flow
 ---------------------
 
-Scan is inserted by two OpenROAD scripts that work on the database, at both levels.
+Scan is inserted by two OpenROAD scripts that work on the database, at both levels, as stages
+of the implementation flow. The stages run in this order:
+
+#. floorplan (``2_floorplan.odb``)
+#. scan replacement (``2_1_scan.odb``)
+#. power grid (``3_pdn.odb``)
+#. global placement (``4_global.odb``)
+#. scan stitching (``4_1_scan.odb``, ``4_1_scan.v``)
+#. port buffers, repair and legalization (``4_place.odb``)
 
 ==========================  ====================  ==============================================
 script                      reads                 writes
@@ -86,11 +89,11 @@ script                      reads                 writes
 ==========================  ====================  ==============================================
 
 The make targets in ``flow/scan.mk`` are ``bank-scan-replace``, ``bank-scan-stitch``,
-``top-scan-replace``, ``top-scan-stitch`` and ``scan-shift``. The power grid reads
-``2_1_scan.odb``, and the placement steps after global placement (port buffers, repair and
-legalization) read ``4_1_scan.odb``. The partition is stitched before its views are written,
-because the top needs a timing arc from ``clk_core`` to each ``scan_out`` of the partition.
-Without one, the top's ``scan_out[39:8]`` are unconstrained endpoints and placement stops.
+``top-scan-replace``, ``top-scan-stitch`` and ``scan-shift``, and ``flow/flow.mk`` includes them,
+so that ``make bank-place`` and ``make top-place`` insert scan on the way. The partition is
+stitched before its views are written, because the top needs a timing arc from ``clk_core`` to
+each ``scan_out`` of the partition. Without one, the top's ``scan_out[39:8]`` are unconstrained
+endpoints.
 
 Replacement
 ~~~~~~~~~~~
@@ -103,10 +106,10 @@ therefore stay as synthesis wrote them, which equivalence checking needs. ``SE``
 unconstrained endpoint. The script stops on any other sequential cell, and on an asynchronous
 flop outside a reset synchronizer.
 
-The swap grows each flop from 1.08 um to 1.35 um wide. On the partition that is about 340 um2 of
-cells more than the floorplan was sized for. The placed partition came to 6,767 um2 and 60%
-utilization, against 6,388 um2 and 56% for a placement of the same netlist without scan, and the
-floorplan check allows 53 to 60%.
+The swap grows each flop from 1.08 um to 1.35 um wide, which adds 344 um\ :sup:`2` (11%) to the
+partition's 3,169 um\ :sup:`2` of cells. The floorplan therefore counts every flop at its scan
+twin's area, so that the partition stays at 54% utilization (see Floorplan and flow, section
+Outline). Before that, a trial placement with scan on the outline sized without it came to 60%.
 
 Stitching
 ~~~~~~~~~
@@ -179,14 +182,21 @@ chain report or a cell model is missing, or if the simulation stops or runs over
 Results
 ~~~~~~~
 
-The check was run on the first insertion described above:
+The check was run on the chains of the tables above, with the netlists that the flow's stitch
+stages wrote. The partition's run is ``scripts/scan_shift.sh gs_bank``. The top's run,
+``scripts/scan_shift.sh gs_engine``, simulates the top with its four partitions:
 
 =============  ======  ============  ==========================  ================
 level          chains  shift cycles  result                      run time
 =============  ======  ============  ==========================  ================
-``gs_bank``    8       718           every chain passes          1.5 min
-``gs_engine``  40      1,111         every chain passes          13.5 min
+``gs_bank``    8       718           every chain passes          1.4 min
+``gs_engine``  40      1,094         every chain passes          12.8 min
 =============  ======  ============  ==========================  ================
+
+::
+
+   SCAN chain 7 PASS: 966 flops, not inverting, 129 bits checked, first known output after 966 edges
+   SCAN SHIFT PASS: 40 chains
 
 Each output carried its first known bit after exactly as many edges as its chain has flops, and
 every later bit matched. Shift timing has not been run yet. Each ``QN`` drives the next ``SI``

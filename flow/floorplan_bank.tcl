@@ -7,15 +7,28 @@ link_design $level
 read_constraints $::env(SDC_FILE)
 
 # Measure the netlist
+# Each flop is counted at the area of the scan flop that replaces it after
+# the floorplan, which is 25% wider.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set std_area 0.0
+set synth_area 0.0
 set macro_area 0.0
+set flop_count 0
 set regfiles {}
 set row_rams {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  set synth_area [expr {$synth_area + ([$master isBlock] ? 0.0 : $area)}]
+  if {[regexp {^DFFHQNx([123])_(ASAP7_75t_\w+)$} [$master getName] -> drive flavour]} {
+    set twin [[ord::get_db] findMaster SDFHx${drive}_$flavour]
+    if {$twin eq "NULL"} {
+      flow_error "no scan twin for [$inst getName] ([$master getName])"
+    }
+    set area [expr {double([$twin getWidth]) * [$twin getHeight] / $dbu / $dbu}]
+    incr flop_count
+  }
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
     switch [$master getName] {
@@ -33,8 +46,9 @@ if {[llength $regfiles] != 8 || [llength $row_rams] != 1} {
 
 # Derive the outline
 # The height is set by the accumulator columns (four macros) and a strip
-# above them for the north port registers. The width brings the cells and
-# macros to the target utilization of the core, as sign-off measures it.
+# above them for the north port registers. The width brings the cells at
+# their scan widths, the taps and the macros to the target utilization of
+# the core, as sign-off measures it.
 set regfile_master [[ord::get_db] findMaster fakeregfile_128x64]
 set regfile_width [expr {double([$regfile_master getWidth]) / $dbu}]
 set regfile_height [expr {double([$regfile_master getHeight]) / $dbu}]
@@ -46,11 +60,24 @@ set north_strip 5.0
 set height_step [expr {8 * $row_height}]
 set width_step [expr {8 * $site_width}]
 set height [expr {ceil(($column_height + $north_strip) / $height_step) * $height_step}]
-set core_area [expr {($std_area + $macro_area) / $std_utilization}]
-set width [expr {ceil($core_area / $height / $width_step) * $width_step}]
-set utilization [expr {100.0 * ($std_area + $macro_area) / ($width * $height)}]
-puts [format "FLOW %s outline %.3f x %.3f um, standard cells %.0f um2, macros %.0f um2, utilization %.1f%%" \
-  $level $width $height $std_area $macro_area $utilization]
+
+# Estimate the taps
+# Every row has an endcap at each end, and a tap every two tap distances
+# because the taps alternate between rows.
+set tap_master [[ord::get_db] findMaster $tap_cell]
+set tap_cell_area [expr {double([$tap_master getWidth]) * [$tap_master getHeight] / $dbu / $dbu}]
+set rows [expr {round($height / $row_height)}]
+set width [expr {($std_area + $macro_area) / $std_utilization / $height}]
+for {set pass 0} {$pass < 3} {incr pass} {
+  set tap_area [expr {$rows * (2 + $width / (2.0 * $tap_distance)) * $tap_cell_area}]
+  set core_area [expr {($std_area + $tap_area + $macro_area) / $std_utilization}]
+  set width [expr {ceil($core_area / $height / $width_step) * $width_step}]
+}
+set utilization [expr {100.0 * ($std_area + $tap_area + $macro_area) / ($width * $height)}]
+puts [format "FLOW %s cells %.0f um2 as synthesized, %.0f um2 with %d flops at scan width" \
+  $level $synth_area $std_area $flop_count]
+puts [format "FLOW %s outline %.3f x %.3f um, standard cells %.0f um2, taps %.0f um2 (estimate), macros %.0f um2, utilization %.1f%%" \
+  $level $width $height $std_area $tap_area $macro_area $utilization]
 
 # Keep the edge rails inside the die, two rows from the north and south edges
 set margin [expr {2 * $row_height}]
@@ -88,6 +115,17 @@ check_macros
 # The wider keep-out east and west of a macro leaves its pin edge free for access.
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $pin_halo -halo_width_y $macro_halo
+
+# Report the utilization with the taps placed
+set placed_taps 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] in {CORE_WELLTAP ENDCAP}} {
+    incr placed_taps
+  }
+}
+set tap_area [expr {$placed_taps * $tap_cell_area}]
+puts [format "FLOW %s utilization %.1f%% with %d taps (%.0f um2) and scan flops" \
+  $level [expr {100.0 * ($std_area + $tap_area + $macro_area) / ($width * $height)}] $placed_taps $tap_area]
 
 # Place pins by edge
 # Gather pins sit beside the input-row macro. The corners of the south edge

@@ -12,11 +12,25 @@ set dbu [$block getDbUnitsPerMicron]
 set banks {}
 set hash_rams {}
 set rule_rams {}
+set std_area 0.0
+set block_area 0.0
 foreach inst [$block getInsts] {
-  switch [[$inst getMaster] getName] {
+  set master [$inst getMaster]
+  switch [$master getName] {
     gs_bank { lappend banks [$inst getName] }
     fakeram7_2048x39 { lappend hash_rams [$inst getName] }
     fakeram_256x128 { lappend rule_rams [$inst getName] }
+  }
+
+  # Count each flop at the area of its scan twin
+  if {[regexp {^DFFHQNx([123])_(ASAP7_75t_\w+)$} [$master getName] -> drive flavour]} {
+    set master [[ord::get_db] findMaster SDFHx${drive}_$flavour]
+  }
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set block_area [expr {$block_area + $area}]
+  } else {
+    set std_area [expr {$std_area + $area}]
   }
 }
 set banks [lsort -dictionary $banks]
@@ -60,6 +74,10 @@ if {$channel > 12.0} {
 }
 puts [format "FLOW %s die %.3f x %.3f um, partitions %.3f x %.3f um at y=%.2f um, channels %.3f um, north band %.2f um" \
   $level $width $height $bank_width $bank_height $row_y $channel [expr {$height - $row_y - $bank_height}]]
+
+set core_area [expr {$width * ($height - 4 * $row_height)}]
+puts [format "FLOW %s own cells %.0f um2 with flops at scan width, %.1f%% of the core left beside the macros and partitions" \
+  $level $std_area [expr {100.0 * $std_area / ($core_area - $block_area)}]]
 
 set margin [expr {2 * $row_height}]
 initialize_floorplan -die_area [list 0 0 $width $height] \

@@ -25,8 +25,8 @@ TOP_ENV := FLOW_DIR=flow THREADS=$(THREADS) LEVEL=gs_engine OUT_DIR=$(TOP_DIR) \
 # stage_inputs = --input for each file
 stage_inputs = $(foreach file,$(1),--input $(file))
 
-.PHONY: bank-synth bank-floorplan bank-pdn bank-place bank-grt bank-abstract \
-	top-synth top-floorplan top-pdn top-place top-grt flow-ci bank-check top-check
+.PHONY: bank-synth bank-floorplan bank-pdn bank-global bank-place bank-grt bank-abstract \
+	top-synth top-floorplan top-pdn top-global top-place top-grt flow-ci bank-check top-check
 
 # Feature bank partition
 bank-synth:
@@ -42,17 +42,23 @@ bank-floorplan: bank-synth
 	  --param THREADS=$(THREADS) --output $(BANK_DIR)/2_floorplan.odb \
 	  -- env $(BANK_ENV) $(OPENROAD) flow/floorplan_bank.tcl
 
-bank-pdn: bank-floorplan
+bank-pdn: bank-scan-replace
 	@$(STAGE) --name $@ --stamp $(BANK_DIR)/3_pdn.hash --log $(BANK_DIR)/logs/3_pdn.log \
-	  $(call stage_inputs,flow/pdn_bank.tcl $(FLOW_COMMON) $(BANK_DIR)/2_floorplan.odb) \
+	  $(call stage_inputs,flow/pdn_bank.tcl $(FLOW_COMMON) $(BANK_DIR)/2_1_scan.odb) \
 	  --param THREADS=$(THREADS) --output $(BANK_DIR)/3_pdn.odb \
 	  -- env $(BANK_ENV) $(OPENROAD) flow/pdn_bank.tcl
 
-bank-place: bank-pdn
-	@$(STAGE) --name $@ --stamp $(BANK_DIR)/4_place.hash --log $(BANK_DIR)/logs/4_place.log \
+bank-global: bank-pdn
+	@$(STAGE) --name $@ --stamp $(BANK_DIR)/4_global.hash --log $(BANK_DIR)/logs/4_global.log \
 	  $(call stage_inputs,flow/place.tcl $(FLOW_COMMON) $(BANK_SDC) $(BANK_DIR)/3_pdn.odb) \
+	  --param THREADS=$(THREADS) --output $(BANK_DIR)/4_global.odb \
+	  -- env $(BANK_ENV) PLACE_STEP=global $(OPENROAD) flow/place.tcl
+
+bank-place: bank-scan-stitch
+	@$(STAGE) --name $@ --stamp $(BANK_DIR)/4_place.hash --log $(BANK_DIR)/logs/4_place.log \
+	  $(call stage_inputs,flow/place.tcl $(FLOW_COMMON) $(BANK_SDC) $(BANK_DIR)/4_1_scan.odb) \
 	  --param THREADS=$(THREADS) --output $(BANK_DIR)/4_place.odb \
-	  -- env $(BANK_ENV) $(OPENROAD) flow/place.tcl
+	  -- env $(BANK_ENV) PLACE_STEP=legal $(OPENROAD) flow/place.tcl
 
 bank-grt: bank-place
 	@$(STAGE) --name $@ --stamp $(BANK_DIR)/5_grt.hash --log $(BANK_DIR)/logs/5_grt.log \
@@ -80,17 +86,23 @@ top-floorplan: top-synth
 	  --param THREADS=$(THREADS) --output $(TOP_DIR)/2_floorplan.odb \
 	  -- env $(TOP_ENV) $(OPENROAD) flow/floorplan_top.tcl
 
-top-pdn: top-floorplan
+top-pdn: top-scan-replace
 	@$(STAGE) --name $@ --stamp $(TOP_DIR)/3_pdn.hash --log $(TOP_DIR)/logs/3_pdn.log \
-	  $(call stage_inputs,flow/pdn_top.tcl $(FLOW_COMMON) $(BANK_VIEWS) $(TOP_DIR)/2_floorplan.odb) \
+	  $(call stage_inputs,flow/pdn_top.tcl $(FLOW_COMMON) $(BANK_VIEWS) $(TOP_DIR)/2_1_scan.odb) \
 	  --param THREADS=$(THREADS) --output $(TOP_DIR)/3_pdn.odb \
 	  -- env $(TOP_ENV) $(OPENROAD) flow/pdn_top.tcl
 
-top-place: top-pdn
-	@$(STAGE) --name $@ --stamp $(TOP_DIR)/4_place.hash --log $(TOP_DIR)/logs/4_place.log \
+top-global: top-pdn
+	@$(STAGE) --name $@ --stamp $(TOP_DIR)/4_global.hash --log $(TOP_DIR)/logs/4_global.log \
 	  $(call stage_inputs,flow/place.tcl $(FLOW_COMMON) $(TOP_SDC) $(BANK_VIEWS) $(TOP_DIR)/3_pdn.odb) \
+	  --param THREADS=$(THREADS) --output $(TOP_DIR)/4_global.odb \
+	  -- env $(TOP_ENV) PLACE_STEP=global $(OPENROAD) flow/place.tcl
+
+top-place: top-scan-stitch
+	@$(STAGE) --name $@ --stamp $(TOP_DIR)/4_place.hash --log $(TOP_DIR)/logs/4_place.log \
+	  $(call stage_inputs,flow/place.tcl $(FLOW_COMMON) $(TOP_SDC) $(BANK_VIEWS) $(TOP_DIR)/4_1_scan.odb) \
 	  --param THREADS=$(THREADS) --output $(TOP_DIR)/4_place.odb \
-	  -- env $(TOP_ENV) $(OPENROAD) flow/place.tcl
+	  -- env $(TOP_ENV) PLACE_STEP=legal $(OPENROAD) flow/place.tcl
 
 top-grt: top-place
 	@$(STAGE) --name $@ --stamp $(TOP_DIR)/5_grt.hash --log $(TOP_DIR)/logs/5_grt.log \
@@ -107,3 +119,6 @@ top-check: top-place
 
 # Continuous integration: the bank through placement, and its floorplan check
 flow-ci: bank-place bank-check
+
+# Scan replacement and stitching, placed between the stages above
+include flow/scan.mk

@@ -2,7 +2,7 @@
 source $::env(FLOW_DIR)/common.tcl
 
 read_libraries
-read_db $out_dir/2_floorplan.odb
+read_db $out_dir/2_1_scan.odb
 
 # Connect supplies
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

@@ -1,14 +1,30 @@
 # Placement
 source $::env(FLOW_DIR)/common.tcl
 
-load_stage $out_dir/3_pdn.odb
-check_constraints 4_place
-report_flavours synthesis
+# Global placement and the rest of placement run as two stages, because scan
+# chains are stitched in between along the global placement.
+set step $::env(PLACE_STEP)
+if {$step ni {global legal}} {
+  flow_error "PLACE_STEP must be global or legal, not $step"
+}
 
-# Place globally, timing driven
-global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+if {$step eq "global"} {
+  load_stage $out_dir/3_pdn.odb
+  check_constraints 4_global
+  report_flavours synthesis
+
+  # Place globally, timing driven
+  global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+  estimate_parasitics -placement
+  report_timing_summary 4_global
+  save_stage 4_global
+  exit
+}
+
+load_stage $out_dir/4_1_scan.odb
+check_constraints 4_place
 estimate_parasitics -placement
-report_timing_summary 4_global
+report_timing_summary 4_1_scan
 
 # Buffer the ports and repair slew, load and fanout
 buffer_ports -inputs -outputs

@@ -7,8 +7,8 @@ SCAN_BENCH := scripts/scan_shift.sh tb/scan/scan_shift_tb.sv tb/scan/scan_flops.
 .PHONY: bank-scan-replace bank-scan-stitch top-scan-replace top-scan-stitch scan-shift
 
 # Feature bank partition
-# The power grid must read 2_1_scan.odb, and the placement steps after global
-# placement (port buffers, repair, legalization) must read 4_1_scan.odb.
+# Flops are swapped before the power grid, and chains are stitched between
+# global placement and the rest of placement, which reads 4_1_scan.odb.
 bank-scan-replace: bank-floorplan
 	@$(STAGE) --name $@ --stamp $(BANK_DIR)/2_1_scan.hash --log $(BANK_DIR)/logs/2_1_scan.log \
 	  $(call stage_inputs,flow/scan_replace.tcl $(SCAN_COMMON) $(BANK_DIR)/2_floorplan.odb) \

@@ -263,44 +263,84 @@ result routing_layers [expr {[llength $too_high] == 0}] \
   [expr {[llength $too_high] ? [join [lrange $too_high 0 4] {, }] : "signals to $limit, supplies to M$supply_top"}]
 
 # Scan chains: eight a level, none over 1,200 flops
+# Each chain is traced back from its scan_out through the driver of every
+# net, and from a scan flop on through its SI pin, because repair may buffer
+# a flop's output for its functional loads as well as for the next SI.
+proc trace_chain {bterm} {
+  set length 0
+  set net [$bterm getNet]
+  set seen {}
+  while {$net ne "NULL"} {
+    if {[$net getName] in $seen} {
+      return [list loop $length]
+    }
+    lappend seen [$net getName]
+    foreach port [$net getBTerms] {
+      if {[$port getIoType] eq "INPUT"} {
+        if {[string match scan_in* [$port getName]]} {
+          return [list [$port getName] $length]
+        }
+        return [list "port [$port getName]" $length]
+      }
+    }
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      return [list "undriven net [$net getName]" $length]
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      return [list partition $length]
+    }
+    if {[string match SDF* [$master getName]]} {
+      incr length
+      set net [[$inst findITerm SI] getNet]
+    } elseif {[regexp {^(BUF|INV|HB|DLL)} [$master getName]]} {
+      set input "NULL"
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {CLK}} {
+          set input $iterm
+        }
+      }
+      set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+    } else {
+      return [list "cell [$inst getName] ([$master getName])" $length]
+    }
+  }
+  return [list "open input" $length]
+}
+
 set scan_flops [lsearch -all -inline -regexp [lmap inst $flops {[$inst getMaster] getName}] {^SDF}]
 if {[llength $scan_flops] == 0} {
   result chains 0 "scan is not inserted yet: none of [llength $flops] flops is a scan flop, so no chain can be counted"
 } else {
   set lengths {}
-  foreach bterm [$block getBTerms] {
-    if {![string match scan_in* [$bterm getName]]} continue
-    set length 0
-    set net [$bterm getNet]
-    set seen {}
-    while {$net ne "NULL" && [$net getName] ni $seen} {
-      lappend seen [$net getName]
-      set next "NULL"
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        set pin [[$iterm getMTerm] getName]
-        if {[string match SDF* $master] && $pin eq "SI"} {
-          incr length
-        } elseif {![regexp {^(BUF|INV|HB|DLL)} $master]} {
-          continue
-        }
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            set next [$output getNet]
-          }
-        }
-        break
-      }
-      set net $next
+  set broken {}
+  set starts {}
+  set outputs [lsearch -all -inline -glob [lmap bterm [$block getBTerms] {$bterm getName}] scan_out*]
+  foreach name [lsort -dictionary $outputs] {
+    set bterm [$block findBTerm $name]
+    lassign [trace_chain $bterm] start length
+    if {$start eq "partition"} continue
+    if {[string match scan_in* $start] && $start ni $starts} {
+      lappend starts $start
+      lappend lengths $length
+    } else {
+      lappend broken "$name from $start after $length flops"
     }
-    lappend lengths $length
   }
-  set chains [llength [lsearch -all -inline -not -exact $lengths 0]]
+  set chained [expr {[llength $lengths] ? [tcl::mathop::+ {*}$lengths] : 0}]
   set longest [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] : 0}]
-  result chains [expr {$chains == 8 && $longest <= 1200}] \
-    "$chains chains of $lengths flops, [llength $scan_flops] of [llength $flops] flops are scan flops"
+  set detail "[llength $lengths] chains of $lengths flops, $chained of [llength $scan_flops] scan flops on chains, [llength $flops] flops"
+  if {[llength $broken]} {
+    append detail ", broken: [join [lrange $broken 0 3] {, }]"
+  }
+  result chains [expr {[llength $lengths] == 8 && $longest <= 1200 && [llength $broken] == 0 && $chained == [llength $scan_flops]}] $detail
 }
 
 if {[llength $failures]} {
