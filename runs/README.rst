@@ -14,6 +14,11 @@ P1     b789ea2   gs_bank     placement      -8.6      -552       --    --       
 P1     b789ea2   gs_bank     global route   -53.8     -7,766     --    765       --   56.3% placed
 T1     b789ea2   gs_engine   placement      -20.6     -3,546     --    --        --   466.56 x 233.28 um
 T1     b789ea2   gs_engine   global route   -108.2    -21,746    --    1,573     --   channels 10.368 um
+P2     d71f218   gs_bank     placement      -5.5      -308       --    --        --   86.4 x 141.48 um,
+                                                                                        53.7% at floorplan,
+                                                                                        55.8% placed, scan in
+T2     d71f218   gs_engine   placement      -20.1     -4,053     --    --        --   488.16 x 244.08 um,
+                                                                                        scan in
 =====  ========  ==========  =============  ========  =========  ====  ========  ===  ======================
 
 Hold, DRC and IR drop wait for the clock tree and detailed routing, which have not run.
@@ -23,6 +28,7 @@ Records:
 * ``function_and_mutants.rst``: the first testbench and mutant runs, the hash change and the
   Yosys view that disagreed with the RTL.
 * ``trial_placement.rst``: runs P1 and T1.
+* ``scan_in_flow.rst``: runs P2 and T2, with scan flops sized into the floorplan.
 
-Pictures: ``gs_bank_place.png`` and ``gs_engine_place.png`` are the placed databases of runs P1
-and T1, drawn by ``scripts/layout_picture.py``.
+Pictures: ``gs_bank_place.png`` and ``gs_engine_place.png`` are the placed databases of runs P2
+and T2, drawn by ``scripts/layout_picture.py``.

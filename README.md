@@ -11,9 +11,9 @@ write-combining buffer, scatter-add and nine SRAM macros, 41 macros in all.
 
 ![Placed top: hash and rulebook macros on the west, the four partitions in a row, the top's logic in the north band](runs/gs_engine_place.png)
 
-The engine is **not signed off**. Both levels are placed on their designed floorplans and the
-top has been routed globally. Clock trees, scan in the flow, detailed routing, GDS and the full
-sign-off runs are the next work, and `signoff/pending` lists what is open.
+The engine is **not signed off**. Both levels are placed with their scan chains on their
+designed floorplans, and the top has been routed globally. Clock trees, detailed routing, GDS
+and the full sign-off runs are the next work, and `signoff/pending` lists what is open.
 
 ## Targets and measured results
 
@@ -22,19 +22,19 @@ sign-off runs are the next work, and `signoff/pending` lists what is open.
 | sustained rate, workload tile | at least 2.5 pairs a cycle | 2.838 | testbench `+test=workload`, sign-off bench check, commit a8b363b |
 | tile request to tile | at most 11 cycles | 6 | `+test=latency`, same run |
 | partial to accumulator write | at most 9 cycles | 7 (6 for a lone partial) | `+test=latency`, same run |
-| partition cells | about 21,000 (42,000 planned in sign-off) | 20,871 after synthesis | flow run P1, commit b789ea2 |
-| top cells, own logic | about 18,000 (36,000 planned in sign-off) | 36,281 after synthesis | flow run T1, commit b789ea2 |
+| partition cells | about 21,000 (42,000 planned in sign-off) | 20,871 after synthesis, 23,430 placed | flow run P2, commit d71f218 |
+| top cells, own logic | about 18,000 (36,000 planned in sign-off) | 36,281 after synthesis, 40,341 placed | flow run T2, commit d71f218 |
 | `WCB_ENTRIES` | 4 to 16, nearest 21,000 cells | 8 (20,976 cells; 15,931 at 4, 31,211 at 16) | partition synthesis at three sizes, doc/model.rst |
-| core clock, setup at SS | 889 ps, WNS not negative | placement: -8.6 ps (partition), -20.6 ps (top); global route: -53.8 and -108.2 ps | runs P1, T1 (ideal clocks, estimates) |
-| partition utilization | 54% | 53.9% at the floorplan, 56.3% placed | run P1 |
-| channels between partitions | at most 12 um | 10.368 um | run T1 |
-| outline | 2:1 | 466.56 x 233.28 um die, partitions 80.784 x 141.48 um | run T1 |
-| SLVT share | at most 28% per level | 11.2% (partition), 2.7% (top), placed | runs P1, T1 |
+| core clock, setup at SS | 889 ps, WNS not negative | placement: -5.5 ps (partition), -20.1 ps (top) | runs P2, T2 (ideal clocks, estimates) |
+| partition utilization | 54% | 53.7% at the floorplan, 55.8% placed, with scan flops | run P2 |
+| channels between partitions | at most 12 um | 10.368 um | run T2 |
+| outline | 2:1 | 488.16 x 244.08 um die, partitions 86.4 x 141.48 um | run T2 |
+| SLVT share | at most 28% per level | 11.4% (partition), 2.7% (top), placed | runs P2, T2 |
 | top routing | no overflow | 1,573 overflow, worst window 50 at the `u_bank1` south edge | run T1 global route |
-| scan chains | eight a level, at most 1,200 flops | 8 x 589-590 (partition), 8 x 982-983 (top), stitched outside the flow | doc/scan.rst |
+| scan chains | eight a level, at most 1,200 flops | 8 x 589-590 (partition), 8 x 965-966 (top), one lockup latch; shift check passes on all 8 and 40 chains | runs P2, T2, `scripts/scan_shift.sh` |
 | static IR drop, hold at FF, DRC, LVS | 3% per rail shared 1.0/2.0%; no violation | not run yet | |
 
-Figures that rest on the macros' typical-only timing views are estimates. Run P1 and T1 are
+Figures that rest on the macros' typical-only timing views are estimates. The runs are
 described in `runs/`.
 
 ## Running it
