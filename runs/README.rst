@@ -19,6 +19,8 @@ P2     d71f218   gs_bank     placement      -5.5      -308       --    --       
                                                                                         55.8% placed, scan in
 T2     d71f218   gs_engine   placement      -20.1     -4,053     --    --        --   488.16 x 244.08 um,
                                                                                         scan in
+T2     d71f218   gs_engine   global route   -88.6     -27,528    --    1,237     --   worst window 43,
+                                                                                        u_bank1 south edge
 =====  ========  ==========  =============  ========  =========  ====  ========  ===  ======================
 
 Hold, DRC and IR drop wait for the clock tree and detailed routing, which have not run.

@@ -37,4 +37,14 @@ why the scatter lanes to ``u_bank3`` are long: the placer gathers the top's logi
 half of the north band, and no crossbar slice sits above ``u_bank2`` or ``u_bank3``. Per-bank
 select registers placed above their banks, held there by a region, are the fix to try next.
 
-Shift-mode timing, hold and the clock trees were not run.
+The top's global route on the wider die (``make top-grt THREADS=4``, same commit) reads:
+
+::
+
+   FLOW gs_engine 5_grt wns_ps=-88.6 tns_ps=-27528.3
+   FLOW gs_engine router overflow 1237 in 771 gcells
+   FLOW gs_engine worst router overflow 43 in the window u_bank1 south edge at x=254.4 um
+
+The overflow fell from 1,573 to 1,237 with the wider channels' neighbourhood, but the worst
+window is still the south edge of ``u_bank1``, where the drain and load buses meet. The partition
+was not routed globally again. Shift-mode timing, hold and the clock trees were not run.

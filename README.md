@@ -30,7 +30,7 @@ and the full sign-off runs are the next work, and `signoff/pending` lists what i
 | channels between partitions | at most 12 um | 10.368 um | run T2 |
 | outline | 2:1 | 488.16 x 244.08 um die, partitions 86.4 x 141.48 um | run T2 |
 | SLVT share | at most 28% per level | 11.4% (partition), 2.7% (top), placed | runs P2, T2 |
-| top routing | no overflow | 1,573 overflow, worst window 50 at the `u_bank1` south edge | run T1 global route |
+| top routing | no overflow | global route: 1,237 overflow, worst window 43 at the `u_bank1` south edge; WNS -88.6 ps | run T2 global route |
 | scan chains | eight a level, at most 1,200 flops | 8 x 589-590 (partition), 8 x 965-966 (top), one lockup latch; shift check passes on all 8 and 40 chains | runs P2, T2, `scripts/scan_shift.sh` |
 | static IR drop, hold at FF, DRC, LVS | 3% per rail shared 1.0/2.0%; no violation | not run yet | |
 
