@@ -45,6 +45,6 @@ The top's global route on the wider die (``make top-grt THREADS=4``, same commit
    FLOW gs_engine router overflow 1237 in 771 gcells
    FLOW gs_engine worst router overflow 43 in the window u_bank1 south edge at x=254.4 um
 
-The overflow fell from 1,573 to 1,237 with the wider channels' neighbourhood, but the worst
+The overflow fell from 1,573 to 1,237 on the wider die, but the worst
 window is still the south edge of ``u_bank1``, where the drain and load buses meet. The partition
 was not routed globally again. Shift-mode timing, hold and the clock trees were not run.
