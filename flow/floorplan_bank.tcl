@@ -105,9 +105,14 @@ foreach name $regfiles index {0 1 2 3 4 5 6 7} {
   }
 }
 
-# Place the input-row macro at the north edge, pins facing the gather pins on its west
+# Place the input-row macro near the north edge, pins facing the gather pins on its west
+# A channel of north_channel stays free above it: the first routed partition
+# (run P3) had the macro flush with the north edge, so that 167 nets between
+# the scatter pins and registers on its two sides could cross it only on
+# M2 and M4, which it blocks, and the global route overflowed over it.
+set north_channel 8.0
 set row_ram_x [expr {round(($width - $row_ram_width) / 2 / $width_step) * $width_step}]
-set row_ram_y [expr {floor(($core_y1 - $row_ram_height) / $macro_pitch) * $macro_pitch}]
+set row_ram_y [expr {floor(($core_y1 - $north_channel - $row_ram_height) / $macro_pitch) * $macro_pitch}]
 place_macro -macro_name [lindex $row_rams 0] -location [list $row_ram_x $row_ram_y] -orientation R0
 check_macros
 
@@ -128,22 +133,8 @@ puts [format "FLOW %s utilization %.1f%% with %d taps (%.0f um2) and scan flops"
   $level [expr {100.0 * ($std_area + $tap_area + $macro_area) / ($width * $height)}] $placed_taps $tap_area]
 
 # Place pins by edge
-# Gather pins sit beside the input-row macro. The corners of the south edge
-# lie over the accumulator columns, and the west edge is free only above them.
-set edge_halo [expr {2 * $pin_halo}]
-set gather_x1 [expr {$row_ram_x - $edge_halo}]
-set gather_x0 [expr {$gather_x1 - 12.0}]
-set_io_pin_constraint -region [format "top:%.3f-%.3f" $gather_x0 $gather_x1] \
-  -pin_names [get_ports {ga_valid ga_row* ga_data_valid ga_data*}]
-set_io_pin_constraint -region top:* \
-  -pin_names [get_ports {sc_a_* sc_b_* sc_credit*}]
-set_io_pin_constraint -region bottom:* \
-  -pin_names [get_ports {ld_* dr_* ctl_* clk_core rst_n scan_en}]
-set_io_pin_constraint -region [format "left:%.3f-%.3f" [expr {$core_y0 + $column_height + $macro_halo}] $die_height] \
-  -pin_names [get_ports {scan_in* scan_out*}]
-place_pins -hor_layers $layers($level,pins_h) -ver_layers $layers($level,pins_v) -min_distance 2 -min_distance_in_tracks \
-  -exclude [format "top:%.3f-%.3f" [expr {$row_ram_x - $macro_halo}] [expr {$row_ram_x + $row_ram_width + $macro_halo}]] \
-  -exclude [format "bottom:0-%.3f" [expr {$regfile_width + $edge_halo}]] \
-  -exclude [format "bottom:%.3f-%.3f" [expr {$east_x - $edge_halo}] $width]
+# Global placement places them again over the cells that they connect to.
+source $::env(FLOW_DIR)/pins_bank.tcl
+place_bank_pins
 
 save_stage 2_floorplan

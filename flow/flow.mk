@@ -54,7 +54,7 @@ bank-synth:
 
 bank-floorplan: bank-synth
 	@$(STAGE) --name $@ --stamp $(BANK_DIR)/2_floorplan.hash --log $(BANK_DIR)/logs/2_floorplan.log \
-	  $(call stage_inputs,flow/floorplan_bank.tcl $(FLOW_COMMON) $(BANK_SDC) $(BANK_DIR)/1_synth.v) \
+	  $(call stage_inputs,flow/floorplan_bank.tcl flow/pins_bank.tcl $(FLOW_COMMON) $(BANK_SDC) $(BANK_DIR)/1_synth.v) \
 	  --param THREADS=$(THREADS) --output $(BANK_DIR)/2_floorplan.odb \
 	  -- env $(BANK_ENV) $(OPENROAD) flow/floorplan_bank.tcl
 
@@ -66,7 +66,7 @@ bank-pdn: bank-scan-replace
 
 bank-global: bank-pdn
 	@$(STAGE) --name $@ --stamp $(BANK_DIR)/4_global.hash --log $(BANK_DIR)/logs/4_global.log \
-	  $(call stage_inputs,flow/place.tcl $(FLOW_COMMON) $(BANK_SDC) $(BANK_DIR)/3_pdn.odb) \
+	  $(call stage_inputs,flow/place.tcl flow/pins_bank.tcl $(FLOW_COMMON) $(BANK_SDC) $(BANK_DIR)/3_pdn.odb) \
 	  --param THREADS=$(THREADS) --output $(BANK_DIR)/4_global.odb \
 	  -- env $(BANK_ENV) PLACE_STEP=global $(OPENROAD) flow/place.tcl
 

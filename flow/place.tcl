@@ -14,8 +14,21 @@ if {$step eq "global"} {
   keep_clock_nets
   report_flavours synthesis
 
-  # Place globally, timing driven
-  global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+  # The partition's pins go over the cells that they connect to
+  # Its pins were first placed before any cell was. A placement that ignores
+  # them shows where their cells want to be; the pins are then placed again,
+  # and the real placement starts over from them.
+  if {$level eq "gs_bank"} {
+    global_placement -skip_io -density $place_density($level) -pad_left 1 -pad_right 1
+    source $::env(FLOW_DIR)/pins_bank.tcl
+    place_bank_pins
+  }
+
+  # Place globally, timing and routability driven
+  # The routability mode reads the global router's layer derate.
+  lassign $layers($level,signal) bottom top
+  set_global_routing_layer_adjustment $bottom-$top $routing_adjustment
+  global_placement -timing_driven -routability_driven -density $place_density($level) -pad_left 1 -pad_right 1
   estimate_parasitics -placement
   report_timing_summary 4_global
   save_stage 4_global

@@ -74,7 +74,11 @@ set layers(gs_engine,pins_h) M6
 set layers(gs_engine,pins_v) M7
 
 # Placement
-set place_density 0.62
+# The partition's cells fill 39% of the area that its macros leave free: at
+# 0.62 (run P3) they packed its upper two thirds and left the lower corners
+# empty, and the global route overflowed there.
+set place_density(gs_bank) 0.50
+set place_density(gs_engine) 0.62
 set setup_margin 0.0
 set repair_sequence vt_swap,sizeup,swap,buffer,clone,split
 
