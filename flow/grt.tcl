@@ -41,7 +41,7 @@ if {$grt_repair} {
   estimate_parasitics -global_routing
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence $repair_sequence -max_passes $grt_repair_passes
   free_hold_buffers
-  repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent $hold_buffer_percent
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
   detailed_placement
   global_route -verbose -allow_congestion -congestion_iterations $route_iterations \
     -congestion_report_file $report_dir/6_grt_congestion_timing.rpt

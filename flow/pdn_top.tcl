@@ -14,6 +14,13 @@ set_voltage_domain -power VDD -ground VSS
 # The cut pitches keep the via arrays within the deck's spacing on V5 to V8.
 # M8 runs at twice the density of M9, because the drop is worst where the
 # partitions' M5 supply pins meet the M8 straps through their via stacks.
+# Each M5-to-M8 via stack is held to a few rows of cuts. Filling the whole
+# 1.6 um of an M8 strap (run T3), its M6 landings under every M8 strap, one
+# pair each 2.16 um along it, left the tracks under the straps unusable for
+# long horizontal wires: 60% of M6, the layer that the top's horizontal buses
+# take over the partitions and macros, and the router overflowed 876 times on
+# M6 over the rulebook memories.
+set stack_rows 3
 define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -22,7 +29,7 @@ add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch 5.4 -offset 2
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.08 0.08} -max_rows $stack_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Join the kit macros' M4 supply pins to the M5 straps that cross them
@@ -31,7 +38,7 @@ add_pdn_connect -grid macros -layers {M4 M5}
 
 # Join each partition's M5 supply straps to the M8 mesh through M6 and M7 vias
 define_pdn_grid -name partitions -macro -cells gs_bank -grid_over_pg_pins
-add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch {0.08 0.08} -max_rows $stack_rows
 
 pdngen
 check_supplies
