@@ -100,8 +100,14 @@ set clock_nets [dict get [clock_network] nets]
 foreach net $clock_nets {
   $net setDoNotTouch 1
 }
+# The test controls are freed for this repair as in placement: each gate copy
+# adds a test-enable pin to scan_en, and held constant (run P4) it was left
+# unrepaired, with a 1.36 ns edge at 231 gate pins.
+set test_controls [get_ports -quiet {scan_en scan_mode}]
+unset_case_analysis $test_controls
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 $test_controls
 foreach net $clock_nets {
   $net setDoNotTouch 0
 }
@@ -168,37 +174,49 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_max_diameter $cts_cluster_diameter -distance_between_buffers $cts_buffer_distance \
   -repair_clock_nets {*}$cts_extra_args
 
-# Hang each memory clock pin on the nearest leaf
-set leaves {}
-set upper_nets {}
-foreach inst [$block getInsts] {
-  if {![string match clkbuf_* [$inst getName]]} continue
-  set output [$inst findITerm Y]
-  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
-  set net [$output getNet]
-  set drives_register 0
-  set drives_buffer 0
-  foreach sink [$net getITerms] {
-    if {![$sink isInputSignal]} continue
-    set sink_master [[$sink getInst] getMaster]
-    if {[string match *DF* [$sink_master getName]]} {
-      set drives_register 1
-    } elseif {[string match BUF* [$sink_master getName]]} {
-      set drives_buffer 1
-    }
-  }
-  if {$drives_register && !$drives_buffer} {
-    lappend leaves [list $net {*}[$inst getLocation]]
-  } elseif {$drives_register} {
-    lappend upper_nets $net
-  }
+# Leaves of the tree below a clock net
+# Walks down through the tree's buffers (the tree builder's dummy loads aside)
+# and never through a clock gate, so every leaf found carries the same gated
+# or free clock as the net it starts from. A leaf is a net that drives no
+# buffer; it comes with its driver's place.
+proc is_tree_buffer {iterm} {
+  set inst [$iterm getInst]
+  return [expr {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]] &&
+    ![string match clkload* [$inst getName]]}]
 }
-
-# Registers that the tree builder left on a net above the leaves
-# A few registers hang on a branch net among the buffers that it drives. One
-# such port register of run P4 was clocked 87 ps before the registers' mean
-# at SS, and another 54 ps after it once routed. Each is moved to the nearest
-# leaf, as the memories are.
+proc leaves_below {net} {
+  set found {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set current [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set below {}
+    foreach sink [$current getITerms] {
+      if {[is_tree_buffer $sink]} {
+        set next [[[$sink getInst] findITerm Y] getNet]
+        if {$next ne "NULL"} {
+          lappend below $next
+        }
+      }
+    }
+    if {[llength $below]} {
+      lappend pending {*}$below
+      continue
+    }
+    set place {0 0}
+    foreach term [$current getITerms] {
+      if {[$term isOutputSignal]} {
+        set place [[$term getInst] getLocation]
+      }
+    }
+    foreach term [$current getBTerms] {
+      lassign [$term getFirstPinLocation] ok px py
+      set place [list $px $py]
+    }
+    lappend found [list $current {*}$place]
+  }
+  return $found
+}
 proc nearest_leaf {leaves x y} {
   set best {}
   foreach leaf $leaves {
@@ -210,27 +228,54 @@ proc nearest_leaf {leaves x y} {
   }
   return [lindex $best 1]
 }
+
+# Registers that the tree builder left on a branch net
+# A few registers hang on a branch net among the buffers that it drives. One
+# such port register of run P4 was clocked 87 ps before the registers' mean
+# at SS. Each moves to the nearest leaf below its own branch, so that it
+# keeps its clock gate. (Run P4 took the nearest leaf of any tree, which moved
+# registers and memory clock pins under other clock gates and broke the
+# final netlist's function; the gate-level bench caught it.)
 set moved 0
-foreach net $upper_nets {
+foreach inst [$block getInsts] {
+  set output [$inst findITerm Y]
+  if {![string match BUF* [[$inst getMaster] getName]] || $output eq "NULL"} continue
+  set net [$output getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+  set registers {}
+  set drives_buffer 0
   foreach sink [$net getITerms] {
-    if {![$sink isInputSignal]} continue
-    if {![string match *DF* [[[$sink getInst] getMaster] getName]]} continue
+    if {[is_tree_buffer $sink]} {
+      set drives_buffer 1
+    } elseif {[$sink isInputSignal] && [string match *DF* [[[$sink getInst] getMaster] getName]]} {
+      lappend registers $sink
+    }
+  }
+  if {!$drives_buffer || ![llength $registers]} continue
+  set leaves [leaves_below $net]
+  foreach sink $registers {
     lassign [$sink getAvgXY] found x y
     $sink disconnect
     $sink connect [nearest_leaf $leaves $x $y]
     incr moved
   }
 }
-puts "FLOW $level moved $moved registers from branch nets to the nearest leaf"
-if {![llength $leaves] && [llength $memory_clock_pins]} {
-  flow_error "no leaf of the register tree found for the memory clock pins"
-}
+puts "FLOW $level moved $moved registers from branch nets to the nearest leaf of their branch"
+
+# Hang each memory clock pin on the nearest leaf of the tree that the tree
+# builder made from the net that the pin was taken from
+set hung_leaves 0
 foreach pair $memory_clock_pins {
   lassign $pair iterm old_net
+  set leaves [leaves_below $old_net]
+  if {![llength $leaves]} {
+    flow_error "no leaf below [$old_net getName] for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
   lassign [$iterm getAvgXY] found x y
   $iterm connect [nearest_leaf $leaves $x $y]
+  incr hung_leaves
 }
-puts "FLOW $level hung the memory clock pins on [llength $leaves] register-tree leaves"
+puts "FLOW $level hung $hung_leaves memory clock pins on leaves of their own clock's tree"
 
 # The partitions' branch
 # An H from the clock port to the partitions' clock pins: a root buffer at the

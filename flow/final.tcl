@@ -8,6 +8,16 @@ read_constraints_after_tree
 global_connect
 check_supplies
 
+# Write the database, netlist and DEF before extraction, which drops the
+# router's patch wires: written after it (run P4), the partition's layout
+# had no patch wire left, and sign-off's routing check found 6,928 M2
+# minimum-area violations.
+write_db $out_dir/final.odb
+write_verilog -remove_cells $filler_pattern $out_dir/final.v
+write_def $out_dir/final.def
+write_sdc -no_timestamp $out_dir/final.sdc
+puts "FLOW $level saved $out_dir/final.odb, final.v and final.def"
+
 # Judge the routed design on its extracted parasitics
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -19,12 +29,6 @@ report_timing_summary 8_final
 report_hold_summary 8_final
 report_clock_skew -digits 1 > $report_dir/8_final_skew.txt
 report_flavours final
-
-write_db $out_dir/final.odb
-write_verilog -remove_cells $filler_pattern $out_dir/final.v
-write_def $out_dir/final.def
-write_sdc -no_timestamp $out_dir/final.sdc
-puts "FLOW $level saved $out_dir/final.odb, final.v and final.def"
 
 # Stream out through KLayout with the cells' and blocks' layouts
 set lefs [concat [list $tech_lef] $cell_lefs $macro_lefs $block_lefs]

@@ -74,6 +74,13 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
+# Scan is inserted in the layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops and stitched into chains after synthesis, so scan_out is tied low in the RTL and driven by the chains in the layout; functional mode holds scan_en low"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/gs_bank.func.sdc"]
