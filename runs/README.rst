@@ -28,11 +28,22 @@ T3     1ce2b1b   gs_engine   placement      -157.4    -1,247     --    --       
                                                                                         30 um south band
 T3     1ce2b1b   gs_engine   clock tree     -487.8    -104,115   0.0   --        --   3,652 hold cells
 T3     1ce2b1b   gs_engine   global route   -468.6    -112,452   -84.4 964       --   no repair
+P4     c9c7465   gs_bank     placement      0.0       0          --    --        --   pins placed again,
+                                                                                        density 0.50
+P4     c9c7465   gs_bank     clock tree     -7.6      -24        0.0   --        --   leaves of 20 um
+P4     c9c7465   gs_bank     global route   -20.7     -490       -5.3  0         --
+P4     c9c7465   gs_bank     final          -14.6     -328       -8.2  --        0    59.1% utilization,
+                                                                                        extracted
+P4     c9c7465   gs_bank     sign-off       -13.1     -310       -8.2  --        8403 9 checks pass; gate-
+                                                                                        level bench fails
+T4     c9c7465   gs_engine   clock tree     -174.0    -33,832    -135  --        --   partition branch
+T4     c9c7465   gs_engine   global route   -168.7    -64,273    -140  0         --   no repair
 =====  ========  ==========  =============  ========  =========  ====  ========  ===  ======================
 
 P3 and T3 were run stage by stage with the flow's scripts at the commit given, the top's clock
-tree and routes from the partition's clock-tree views. Their detailed routes had not finished
-when this was written. DRC and IR drop wait for them.
+tree and routes from the partition's clock-tree views; their detailed routes were stopped. P4 and
+T4 were run by ``make`` at the commit given (the partition's sign-off row is the sign-off
+command's run on P4's final layout, with its DRC marker count). T4's detailed route was stopped.
 
 Records:
 
@@ -41,6 +52,8 @@ Records:
 * ``trial_placement.rst``: runs P1 and T1.
 * ``scan_in_flow.rst``: runs P2 and T2, with scan flops sized into the floorplan.
 * ``clock_tree.rst``: runs P3 and T3, the clock trees, hold repair and global route.
+* ``route_and_signoff.rst``: runs P4 and T4, the partition routed to GDS and its first whole
+  sign-off run, the top's partition clock branch and global route.
 
 Pictures: ``gs_bank_place.png`` and ``gs_engine_place.png`` are the globally routed databases
-of runs P3 and T3, drawn by ``scripts/layout_picture.py``.
+of runs P3 and T3, drawn by ``scripts/layout_picture.py``. ``gs_bank_route.png`` is P4's final partition.

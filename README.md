@@ -11,10 +11,14 @@ write-combining buffer, scatter-add and nine SRAM macros, 41 macros in all.
 
 ![Placed top of run T3: hash and rulebook macros on the west, the four partitions in a row, the top's logic in the north and south bands](runs/gs_engine_place.png)
 
-The engine is **not signed off**. Both levels have clock trees and have been routed globally
-(runs P3 and T3); their detailed routes were running when this was written, so no GDS and no
-whole sign-off run exist yet. The RTL is frozen (below), and `signoff/pending` lists what is
-open.
+![Routed partition of run P4: accumulator columns west and east, the input-row memory below the north edge](runs/gs_bank_route.png)
+
+The engine is **not signed off**. The partition has been routed to GDS and through its first
+whole sign-off run in both modes (run P4, `runs/route_and_signoff.rst`): nine checks pass, and
+its gate-level bench fails on the final netlist, from a fault of the clock stage that the run
+brought out and that commit c433ed0 fixes (run P5 rebuilds the partition from its clock stage).
+The top has a clock tree and a global route with no overflow (T4), and no detailed route yet.
+The RTL is frozen (below), and `signoff/pending` lists what is open.
 
 ## Targets and measured results
 
@@ -25,28 +29,28 @@ open.
 | partial to accumulator write | at most 9 cycles | 7 (6 for a lone partial) | `+test=latency`, same run |
 | coverage | 90% of lines and branches | 100% and 98.9% (partition), 99.3% and 98.3% (top) | sign-off coverage check, commit 5838bd5 RTL |
 | mutants | 85% of 30 and 70% of 20 | 27/30 and 18/20 (partition), 26/30 and 19/20 (top) | sign-off mutants check, commit 5838bd5 |
-| partition cells | about 21,000 (42,000 planned in sign-off) | 20,771 after synthesis, 22,350 placed, 24,840 after the tree and global route | run P3 |
-| top cells, own logic | about 18,000 (36,000 planned in sign-off) | 35,095 after synthesis, 38,477 placed, 43,065 after the tree | run T3 |
-| core clock, setup at SS | 889 ps, WNS not negative | global route: -68.8 ps (partition), -468.6 ps (top) | runs P3, T3 (global-route parasitics, estimates) |
-| hold at FF | not negative | global route: -11.4 ps (partition), -84.4 ps (top) | runs P3, T3 |
-| partition utilization | 54% | 53.7% at the floorplan, 58.7% after the tree and global route | run P3, `scripts/measure_targets.tcl` |
+| partition cells | about 21,000 (42,000 planned in sign-off) | 20,771 after synthesis, 22,481 placed, 25,377 routed | run P4 |
+| top cells, own logic | about 18,000 (36,000 planned in sign-off) | 35,095 after synthesis, 42,506 after the tree | run T4 |
+| core clock, setup at SS | 889 ps, WNS not negative | partition -13.1 ps (sign-off, extracted); top -168.7 ps at global route | sign-off run on P4; T4 (global-route parasitics); estimates |
+| hold at FF | not negative | partition -8.2 ps (sign-off); top -139.7 ps at global route, not repaired | sign-off run on P4; T4 |
+| partition utilization | 54% | 53.7% at the floorplan, 59.1% routed | run P4, `scripts/measure_targets.tcl` |
 | channels between partitions | at most 12 um | 10.368 um | run T3 |
 | outline | 2:1, fixed at RTL freeze | die 492.48 x 246.24 um (121,268 um2), partitions 86.832 x 141.48 um | runs P3, T3 floorplans |
-| SLVT share | at most 28% per level | 12.4% (partition), 4.6% (top) | runs P3, T3 global route |
-| skew at port registers | within 5% of the period of the mean | partition 27.3 ps (SS), 14.1 ps (FF); top 84.5 ps (SS), 45.0 ps (FF) | runs P3, T3 global route, `scripts/measure_targets.tcl` |
-| routing | no overflow, no DRC | global route overflow 1,375 (partition), 964 (top); detailed route unfinished (partition 3,685 violations in its third pass) | runs P3, T3 |
+| SLVT share | at most 28% per level | 12.8% (partition, routed), 5.4% (top, after the tree) | runs P4, T4 |
+| skew at port registers | within 5% of the period of the mean | partition: up to 53.4 ps from the mean at SS (23 of 966 registers over 44.45 ps); top not measured on T4 | sign-off clocks check on P4 |
+| routing | no overflow, no DRC | partition: no overflow, detailed route with 0 router violations, but sign-off finds minimum-area and corner-spacing markers (the final DEF lost its patch wires); top: no overflow at global route | runs P4, T4, sign-off run on P4 |
 | scan chains | eight a level, at most 1,200 flops | 8 x 604-605 (partition), 8 x 969-970 (top), one lockup latch; shift check passes on all 8 and 40 chains | runs P3, T3, `scripts/scan_shift.sh` |
-| static IR drop, DRC, LVS | 3% per rail shared 1.0/2.0%; no violation | not measured on a final database yet | |
+| static IR drop, DRC, LVS | 3% per rail shared 1.0/2.0%; no violation | partition 0.81% (VDD), 0.77% (VSS) by the project's script (sign-off's could not run: the workload fails on the final netlist); DRC 8,403 markers, 7 M2 wires missing from the GDS | run P4 |
 
 Figures that rest on the macros' typical-only timing views are estimates. The runs are
 described in `runs/`, and `runs/clock_tree.rst` gives the clock tree and hold work.
 
-The main open faults are the top's clock tree and the partition's reset into its clock gates.
-The tree builder counts the top's clock gates and the partitions' clock pins as macro sinks and
-delays the top's registers to about 690 ps at SS, and hold repair then puts HB4 cells on array
-input paths, whose minimum input delay of 0 the specification fixes. The planned early branch
-for the port registers is not built. In the partition the reset registers reach the clock
-gates' enables about 70 ps late at global route.
+The main open faults: the partition's final netlist from P4 fails the gate-level bench (the
+clock stage fault above, fixed for P5); the partition misses setup by 13 ps and hold by 8 ps and
+its port-register skew by 9 ps; the top's register tree has gated branches far apart, which
+costs its array inputs up to 174 ps; the partitions' scan ports cross the die to the west edge
+in the functional mode's 0.3556 ns budget; and the top's RTL assertions in the hash table and
+credit counter fire from random starts before reset settles.
 
 ## RTL freeze
 
