@@ -382,9 +382,15 @@ module gs_engine_tb;
   endtask
 
   task automatic power_on();
+    // The design's assertions judge its state once reset has reached every
+    // register. Gate-level runs start from random or all-ones states, and the
+    // reset takes a few cycles through the synchronisers, so the assertions
+    // are off until the reset has been held for ten cycles.
+    $assertoff;
     rst_core_n = 0;
     rst_ring_n = 0;
     wait_core(10);
+    $asserton;
     #0.13;
     rst_core_n = 1;
     rst_ring_n = 1;
