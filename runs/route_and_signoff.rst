@@ -120,7 +120,13 @@ record       no ``runs/signoff.csv`` row yet
 The gate-level failure points to a flow fault that this run brought out: the clock stage hung
 the memories' clock pins, and moved registers off branch nets, onto the nearest leaf of any tree,
 and a leaf can sit under another clock gate. equiv's "memory clock pins differ" points the same
-way. That this is the whole cause is not yet shown: P5's gate-level run is the test. The
+way. That this is the whole cause is not yet shown: P5's gate-level run is the test.
+
+The assertions that stopped the runs from seeds 1 and 2 judged registers that the reset had not
+yet reached. The bench now holds assertions off while it holds the power-on reset (commit
+7c8d52e; the twelve bench runs pass). A gate-level run alone (``signoff run --only gatesim``)
+then passed all twelve runs on the synthesised netlist from every start, and failed all twelve on
+P4's final netlist from every start. The
 stage now takes the nearest leaf below the net that the pin came from (commit c433ed0; P5's tree
 moved 2 registers and hung 17 memory pins). The same commit frees scan_en for the clock stage's
 enable repair, and writes the final database and DEF before extraction, which drops the
