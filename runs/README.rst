@@ -36,6 +36,7 @@ P4     c9c7465   gs_bank     final          -14.6     -328       -8.2  --       
                                                                                         extracted
 P4     c9c7465   gs_bank     sign-off       -13.1     -310       -8.2  --        8403 9 checks pass; gate-
                                                                                         level bench fails
+P5     c433ed0   gs_bank     final          -29.7     -889       -8.4  2         0    equiv passes
 T4     c9c7465   gs_engine   clock tree     -174.0    -33,832    -135  --        --   partition branch
 T4     c9c7465   gs_engine   global route   -168.7    -64,273    -140  0         --   no repair
 =====  ========  ==========  =============  ========  =========  ====  ========  ===  ======================
@@ -56,4 +57,4 @@ Records:
   sign-off run, the top's partition clock branch and global route.
 
 Pictures: ``gs_bank_place.png`` and ``gs_engine_place.png`` are the globally routed databases
-of runs P3 and T3, drawn by ``scripts/layout_picture.py``. ``gs_bank_route.png`` is P4's final partition.
+of runs P3 and T3, drawn by ``scripts/layout_picture.py``. ``gs_bank_route.png`` is P5's final partition.

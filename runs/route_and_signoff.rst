@@ -165,3 +165,36 @@ their 0.3556 ns budget leaves too little for that wire (about 120 ps short on ``
 
 T4's detailed route was stopped at 60% of its first pass (11,139 violations) when the clock
 stage fault above was found, since the top's memories had been hung the same way.
+
+Partition rebuilt from its clock stage (P5, commit c433ed0)
+------------------------------------------------------------
+
+P5 ran the partition again from the clock stage with the fixes that P4's sign-off run called
+for (leaves below the pin's own net, scan_en repaired after the gate copies, the final layout
+written before extraction). The clock stage moved 2 registers and hung 17 memory clock pins on
+leaves of their own clock's tree.
+
+==================  ===================  ===================
+figure              P4                   P5
+==================  ===================  ===================
+clock stage         -7.6 / 0.0 ps        -4.1 / 0.0 ps
+global route        -20.7 / -5.3 ps,     -16.4 / -6.1 ps,
+                    overflow 0           overflow 2
+detailed route      74 min, 0            60 min, 0
+                    violations           violations
+final, extracted    -14.6 / -8.2 ps      -29.7 / -8.4 ps
+cells               25,377               25,085
+==================  ===================  ===================
+
+Register clock arrival on P5's global-route parasitics was 251-367 ps at SS (mean 308.7 ps) and
+148-218 ps at FF, about as P4's: the dummy loads that P4 took for branches did not set its
+spread. P5's final setup is worse than P4's by 15 ps; its paths were not yet read when this
+was written.
+
+Sign-off on P5's final layout, checks equiv, slack, electrical and clocks only (``--only``, own
+folder): equiv passes, so the final netlist is proved equal to the synthesised one with scan_en
+held low (P4's was not). slack: setup -29.7 ps at SS (137 endpoints, the WCB stage registers
+into the entries), hold -8.4 ps at FF (10 endpoints at accumulator memory data pins) and
+-2.6 ps at SS. electrical: 27 clock-gate test-enable pins still have a 0.46 ns edge (limit
+0.32 ns), against 231 at 1.36 ns in P4. The clocks check had not finished when this was
+written. The gate-level bench, routing, DRC and LVS were not run on P5.

@@ -11,12 +11,14 @@ write-combining buffer, scatter-add and nine SRAM macros, 41 macros in all.
 
 ![Placed top of run T3: hash and rulebook macros on the west, the four partitions in a row, the top's logic in the north and south bands](runs/gs_engine_place.png)
 
-![Routed partition of run P4: accumulator columns west and east, the input-row memory below the north edge](runs/gs_bank_route.png)
+![Routed partition of run P5: accumulator columns west and east, the input-row memory below the north edge](runs/gs_bank_route.png)
 
 The engine is **not signed off**. The partition has been routed to GDS and through its first
 whole sign-off run in both modes (run P4, `runs/route_and_signoff.rst`): nine checks pass, and
 its gate-level bench fails on the final netlist, from a fault of the clock stage that the run
-brought out and that commit c433ed0 fixes (run P5 rebuilds the partition from its clock stage).
+brought out and that commit c433ed0 fixes. Run P5 rebuilt the partition from its clock stage
+with that fix, and sign-off's equivalence check proves its final netlist equal to the
+synthesised one; P5 misses setup by 29.7 ps and hold by 8.4 ps.
 The top has a clock tree and a global route with no overflow (T4), and no detailed route yet.
 The RTL is frozen (below), and `signoff/pending` lists what is open.
 
