@@ -36,7 +36,7 @@ P4     c9c7465   gs_bank     final          -14.6     -328       -8.2  --       
                                                                                         extracted
 P4     c9c7465   gs_bank     sign-off       -13.1     -310       -8.2  --        8403 9 checks pass; gate-
                                                                                         level bench fails
-P5     c433ed0   gs_bank     final          -29.7     -889       -8.4  2         0    equiv passes
+P5     c433ed0   gs_bank     final          -29.7     -889       -8.4  2         --   equiv passes
 T4     c9c7465   gs_engine   clock tree     -174.0    -33,832    -135  --        --   partition branch
 T4     c9c7465   gs_engine   global route   -168.7    -64,273    -140  0         --   no repair
 =====  ========  ==========  =============  ========  =========  ====  ========  ===  ======================
