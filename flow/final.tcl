@@ -1,7 +1,8 @@
 # Final database, netlist and DEF
 source $::env(FLOW_DIR)/common.tcl
 
-load_stage_corners $out_dir/7_route.odb
+# The routed database: the ECO stage's where the level has one
+load_stage_corners $out_dir/$::env(ROUTED_STAGE).odb
 read_constraints_after_tree
 
 # Connect the supplies of every cell the route stage added

@@ -23,13 +23,20 @@ BANK_VIEWS := $(BANK_DIR)/views/gs_bank.lef $(BANK_DIR)/views/gs_bank_SS.lib
 BANK_LIBS_ALL := $(BANK_DIR)/views/gs_bank_FF.lib $(BANK_DIR)/views/gs_bank_TT.lib
 BANK_EARLY := $(BANK_DIR)/views_5_cts
 BANK_EARLY_VIEWS := $(BANK_EARLY)/gs_bank.lef $(foreach corner,SS FF TT,$(BANK_EARLY)/gs_bank_$(corner).lib)
+# The top's clock gates are cloned to leaf size like the partition's, and its
+# registers hang on taps (flow/cts_top.tcl, run T6). The top's global route
+# repairs again once its tree is balanced; T3 to T5 routed without repair,
+# since their trees' skew (registers from 338 to 943 ps at SS in T5) left
+# misses that repair could not reach.
+TOP_GATE_LEAF_SIZE ?= 16
+TOP_GRT_REPAIR ?= 1
 TOP_EARLY_ENV := FLOW_DIR=flow THREADS=$(THREADS) LEVEL=gs_engine OUT_DIR=$(TOP_DIR) \
 	SDC_FILE=$(TOP_FUNC_SDC) SHIFT_SDC_FILE=$(TOP_SHIFT_SDC) PYTHON_EXE=$(PYTHON_EXE) BLOCK_CELLS=gs_bank \
-	BLOCK_LEFS=$(BANK_EARLY)/gs_bank.lef BLOCK_LIBS=$(BANK_EARLY)/gs_bank_SS.lib GATE_LEAF_SIZE=0
+	BLOCK_LEFS=$(BANK_EARLY)/gs_bank.lef BLOCK_LIBS=$(BANK_EARLY)/gs_bank_SS.lib GATE_LEAF_SIZE=$(TOP_GATE_LEAF_SIZE)
 TOP_ENV := FLOW_DIR=flow THREADS=$(THREADS) LEVEL=gs_engine OUT_DIR=$(TOP_DIR) \
 	SDC_FILE=$(TOP_FUNC_SDC) SHIFT_SDC_FILE=$(TOP_SHIFT_SDC) PYTHON_EXE=$(PYTHON_EXE) BLOCK_CELLS=gs_bank \
 	BLOCK_LEFS=$(BANK_DIR)/views/gs_bank.lef BLOCK_LIBS=$(BANK_DIR)/views/gs_bank_SS.lib \
-	BLOCK_GDS=$(BANK_DIR)/final.gds GATE_LEAF_SIZE=0
+	BLOCK_GDS=$(BANK_DIR)/final.gds GATE_LEAF_SIZE=$(TOP_GATE_LEAF_SIZE)
 
 PYTHON_EXE ?= /opt/eda/bin/python3
 BANK_FINAL := $(foreach file,odb v def gds spef sdc,$(BANK_DIR)/final.$(file))
@@ -40,7 +47,7 @@ HANDOFF_DIR ?= build/handoff
 # stage_inputs = --input for each file
 stage_inputs = $(foreach file,$(1),--input $(file))
 
-.PHONY: bank-synth bank-floorplan bank-pdn bank-global bank-place bank-cts bank-grt bank-route bank-final bank-abstract bank-early-views \
+.PHONY: bank-synth bank-floorplan bank-pdn bank-global bank-place bank-cts bank-grt bank-route bank-eco top-eco bank-final bank-abstract bank-early-views \
 	top-synth top-floorplan top-pdn top-global top-place top-cts top-grt top-route top-final top-abstract top-bumps handoff \
 	flow-ci bank-check top-check
 
@@ -94,11 +101,19 @@ bank-route: bank-grt
 	  --param THREADS=$(THREADS) --output $(BANK_DIR)/7_route.odb \
 	  -- env $(BANK_ENV) $(OPENROAD) flow/route.tcl
 
-bank-final: bank-route
-	@$(STAGE) --name $@ --stamp $(BANK_DIR)/final.hash --log $(BANK_DIR)/logs/8_final.log \
-	  $(call stage_inputs,flow/final.tcl scripts/def2gds.py $(FLOW_COMMON) $(BANK_SDC) $(BANK_DIR)/7_route.odb) \
-	  --param THREADS=$(THREADS) $(foreach file,$(BANK_FINAL),--output $(file)) \
-	  -- env $(BANK_ENV) $(OPENROAD) flow/final.tcl
+# Timing ECO on the routed database: repair on the extracted parasitics,
+# and route again only the nets that changed
+bank-eco: bank-route
+	@$(STAGE) --name $@ --stamp $(BANK_DIR)/8_eco.hash --log $(BANK_DIR)/logs/8_eco.log \
+	  $(call stage_inputs,flow/eco.tcl $(FLOW_COMMON) $(BANK_SDC) $(BANK_DIR)/7_route.odb) \
+	  --param THREADS=$(THREADS) --output $(BANK_DIR)/8_eco.odb \
+	  -- env $(BANK_ENV) $(OPENROAD) flow/eco.tcl
+
+bank-final: bank-eco
+	@$(STAGE) --name $@ --stamp $(BANK_DIR)/final.hash --log $(BANK_DIR)/logs/9_final.log \
+	  $(call stage_inputs,flow/final.tcl scripts/def2gds.py $(FLOW_COMMON) $(BANK_SDC) $(BANK_DIR)/8_eco.odb) \
+	  --param THREADS=$(THREADS) --param ROUTED_STAGE=8_eco $(foreach file,$(BANK_FINAL),--output $(file)) \
+	  -- env $(BANK_ENV) ROUTED_STAGE=8_eco $(OPENROAD) flow/final.tcl
 
 bank-abstract: bank-final
 	@$(STAGE) --name $@ --stamp $(BANK_DIR)/views.hash --log $(BANK_DIR)/logs/views.log \
@@ -149,15 +164,15 @@ top-place: top-scan-stitch
 
 top-cts: top-place
 	@$(STAGE) --name $@ --stamp $(TOP_DIR)/5_cts.hash --log $(TOP_DIR)/logs/5_cts.log \
-	  $(call stage_inputs,flow/cts.tcl $(FLOW_COMMON) $(TOP_SDC) $(BANK_EARLY_VIEWS) $(TOP_DIR)/4_place.odb) \
-	  --param THREADS=$(THREADS) --output $(TOP_DIR)/5_cts.odb \
-	  -- env $(TOP_EARLY_ENV) $(OPENROAD) flow/cts.tcl
+	  $(call stage_inputs,flow/cts_top.tcl $(FLOW_COMMON) $(TOP_SDC) $(BANK_EARLY_VIEWS) $(TOP_DIR)/4_place.odb) \
+	  --param THREADS=$(THREADS) --param GATE_LEAF_SIZE=$(TOP_GATE_LEAF_SIZE) --output $(TOP_DIR)/5_cts.odb \
+	  -- env $(TOP_EARLY_ENV) $(OPENROAD) flow/cts_top.tcl
 
 top-grt: top-cts
 	@$(STAGE) --name $@ --stamp $(TOP_DIR)/6_grt.hash --log $(TOP_DIR)/logs/6_grt.log \
 	  $(call stage_inputs,flow/grt.tcl $(FLOW_COMMON) $(TOP_SDC) $(BANK_EARLY_VIEWS) $(TOP_DIR)/5_cts.odb) \
-	  --param THREADS=$(THREADS) --output $(TOP_DIR)/6_grt.odb \
-	  -- env $(TOP_EARLY_ENV) GRT_REPAIR=0 $(OPENROAD) flow/grt.tcl
+	  --param THREADS=$(THREADS) --param GRT_REPAIR=$(TOP_GRT_REPAIR) --output $(TOP_DIR)/6_grt.odb \
+	  -- env $(TOP_EARLY_ENV) GRT_REPAIR=$(TOP_GRT_REPAIR) $(OPENROAD) flow/grt.tcl
 
 top-route: top-grt
 	@$(STAGE) --name $@ --stamp $(TOP_DIR)/7_route.hash --log $(TOP_DIR)/logs/7_route.log \
@@ -165,11 +180,21 @@ top-route: top-grt
 	  --param THREADS=$(THREADS) --output $(TOP_DIR)/7_route.odb \
 	  -- env $(TOP_EARLY_ENV) $(OPENROAD) flow/route.tcl
 
+top-eco: top-route
+	@$(STAGE) --name $@ --stamp $(TOP_DIR)/8_eco.hash --log $(TOP_DIR)/logs/8_eco.log \
+	  $(call stage_inputs,flow/eco.tcl $(FLOW_COMMON) $(TOP_SDC) $(BANK_EARLY_VIEWS) $(TOP_DIR)/7_route.odb) \
+	  --param THREADS=$(THREADS) --output $(TOP_DIR)/8_eco.odb \
+	  -- env $(TOP_EARLY_ENV) $(OPENROAD) flow/eco.tcl
+
+# The top's final stage reads its detailed route: an ECO round there routes
+# the whole top again (about 80 minutes), so its last repair is at global
+# route; top-eco stands for a round when one is needed.
+TOP_ROUTED_STAGE ?= 7_route
 top-final: top-route bank-abstract
-	@$(STAGE) --name $@ --stamp $(TOP_DIR)/final.hash --log $(TOP_DIR)/logs/8_final.log \
-	  $(call stage_inputs,flow/final.tcl scripts/def2gds.py $(FLOW_COMMON) $(TOP_SDC) $(BANK_VIEWS) $(BANK_LIBS_ALL) $(BANK_DIR)/final.gds $(TOP_DIR)/7_route.odb) \
-	  --param THREADS=$(THREADS) $(foreach file,$(TOP_FINAL),--output $(file)) \
-	  -- env $(TOP_ENV) $(OPENROAD) flow/final.tcl
+	@$(STAGE) --name $@ --stamp $(TOP_DIR)/final.hash --log $(TOP_DIR)/logs/9_final.log \
+	  $(call stage_inputs,flow/final.tcl scripts/def2gds.py $(FLOW_COMMON) $(TOP_SDC) $(BANK_VIEWS) $(BANK_LIBS_ALL) $(BANK_DIR)/final.gds $(TOP_DIR)/$(TOP_ROUTED_STAGE).odb) \
+	  --param THREADS=$(THREADS) --param ROUTED_STAGE=$(TOP_ROUTED_STAGE) $(foreach file,$(TOP_FINAL),--output $(file)) \
+	  -- env $(TOP_ENV) ROUTED_STAGE=$(TOP_ROUTED_STAGE) $(OPENROAD) flow/final.tcl
 
 top-abstract: top-final
 	@$(STAGE) --name $@ --stamp $(TOP_DIR)/views.hash --log $(TOP_DIR)/logs/views.log \
