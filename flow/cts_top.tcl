@@ -840,11 +840,17 @@ report_hold_endpoints 5_cts_tree
 # inputs on the same tree. The shift mode's constraints hold the gates' test
 # enables high, which OpenSTA reads as a gate that passes no edge, so they
 # would leave the gated registers unclocked and mislead the repair.
-# The clock network is kept out of the repairs from here on: in run T7 setup
-# repair cloned a tap buffer and split its loads (clone_1_clktap11, 24 loads,
-# a 230 ps edge at clock gates 77 ps of wire away).
+# The clock network, nets and the cells that drive them, is kept out of the
+# repairs from here on: in run T7 setup repair cloned a tap buffer and split
+# its loads (clone_1_clktap11, 24 loads, a 230 ps edge at clock gates 77 ps
+# of wire away). Holding the nets alone (T8) did not stop the cloning.
 foreach net [dict get [clock_network] nets] {
   $net setDoNotTouch 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      [$iterm getInst] setDoNotTouch 1
+    }
+  }
 }
 detailed_placement
 estimate_parasitics -placement

@@ -198,6 +198,11 @@ if {[file exists $report_dir/8_eco_drc.rpt]} {
 }
 puts "FLOW $level eco detailed route violations $violations"
 
+# Save before the extraction, which drops the router's patch wires: saved
+# after it (run P6, first round), the final layout had 6,824 M2, 561 M3 and
+# 716 M4 minimum-area markers in sign-off's routing check.
+save_stage 8_eco
+
 # Judge the result on a new extraction
 extract_and_read 8_eco_after
 report_timing_summary 8_eco
@@ -205,4 +210,3 @@ report_hold_summary 8_eco
 report_hold_endpoints 8_eco
 report_flavours eco
 file delete $out_dir/8_eco_before.spef $out_dir/8_eco_after.spef
-save_stage 8_eco

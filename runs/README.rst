@@ -6,45 +6,67 @@ reached and its main figures. Slacks are at the SS corner with 5% OCV and 25 ps 
 uncertainty, with ideal clocks before the clock tree, and rest on the macros' typical-only
 views, so they are estimates.
 
-=====  ========  ==========  =============  ========  =========  ====  ========  ===  ======================
-run    commit    level       stage reached  WNS (ps)  TNS (ps)   hold  overflow  DRC  area
-=====  ========  ==========  =============  ========  =========  ====  ========  ===  ======================
-P1     b789ea2   gs_bank     placement      -8.6      -552       --    --        --   80.784 x 141.48 um,
-                                                                                        53.9% at floorplan
-P1     b789ea2   gs_bank     global route   -53.8     -7,766     --    765       --   56.3% placed
-T1     b789ea2   gs_engine   placement      -20.6     -3,546     --    --        --   466.56 x 233.28 um
-T1     b789ea2   gs_engine   global route   -108.2    -21,746    --    1,573     --   channels 10.368 um
-P2     d71f218   gs_bank     placement      -5.5      -308       --    --        --   86.4 x 141.48 um,
-                                                                                        53.7% at floorplan,
-                                                                                        55.8% placed, scan in
-T2     d71f218   gs_engine   placement      -20.1     -4,053     --    --        --   488.16 x 244.08 um,
-                                                                                        scan in
-T2     d71f218   gs_engine   global route   -88.6     -27,528    --    1,237     --   worst window 43,
-                                                                                        u_bank1 south edge
-P3     1ce2b1b   gs_bank     placement      0.0       0          --    --        --   86.832 x 141.48 um
-P3     1ce2b1b   gs_bank     clock tree     -11.3     -118       0.0   --        --   734 hold cells
-P3     1ce2b1b   gs_bank     global route   -68.8     -826       -11.4 1,375     --   58.7% utilization
-T3     1ce2b1b   gs_engine   placement      -157.4    -1,247     --    --        --   492.48 x 246.24 um,
-                                                                                        30 um south band
-T3     1ce2b1b   gs_engine   clock tree     -487.8    -104,115   0.0   --        --   3,652 hold cells
-T3     1ce2b1b   gs_engine   global route   -468.6    -112,452   -84.4 964       --   no repair
-P4     c9c7465   gs_bank     placement      0.0       0          --    --        --   pins placed again,
-                                                                                        density 0.50
-P4     c9c7465   gs_bank     clock tree     -7.6      -24        0.0   --        --   leaves of 20 um
+=====  ========  ==========  =============  ========  =========  ====  ========  =====  ======================
+run    commit    level       stage reached  WNS (ps)  TNS (ps)   hold  overflow  DRC    area
+=====  ========  ==========  =============  ========  =========  ====  ========  =====  ======================
+P1     b789ea2   gs_bank     placement      -8.6      -552       --    --        --     80.784 x 141.48 um,
+                                                                                          53.9% at floorplan
+P1     b789ea2   gs_bank     global route   -53.8     -7,766     --    765       --     56.3% placed
+T1     b789ea2   gs_engine   placement      -20.6     -3,546     --    --        --     466.56 x 233.28 um
+T1     b789ea2   gs_engine   global route   -108.2    -21,746    --    1,573     --     channels 10.368 um
+P2     d71f218   gs_bank     placement      -5.5      -308       --    --        --     86.4 x 141.48 um,
+                                                                                          53.7% at floorplan,
+                                                                                          55.8% placed, scan in
+T2     d71f218   gs_engine   placement      -20.1     -4,053     --    --        --     488.16 x 244.08 um,
+                                                                                          scan in
+T2     d71f218   gs_engine   global route   -88.6     -27,528    --    1,237     --     worst window 43,
+                                                                                          u_bank1 south edge
+P3     1ce2b1b   gs_bank     placement      0.0       0          --    --        --     86.832 x 141.48 um
+P3     1ce2b1b   gs_bank     clock tree     -11.3     -118       0.0   --        --     734 hold cells
+P3     1ce2b1b   gs_bank     global route   -68.8     -826       -11   1,375     --     58.7% utilization
+T3     1ce2b1b   gs_engine   placement      -157.4    -1,247     --    --        --     492.48 x 246.24 um,
+                                                                                          30 um south band
+T3     1ce2b1b   gs_engine   clock tree     -487.8    -104,115   0.0   --        --     3,652 hold cells
+T3     1ce2b1b   gs_engine   global route   -468.6    -112,452   -84   964       --     no repair
+P4     c9c7465   gs_bank     placement      0.0       0          --    --        --     pins placed again,
+                                                                                          density 0.50
+P4     c9c7465   gs_bank     clock tree     -7.6      -24        0.0   --        --     leaves of 20 um
 P4     c9c7465   gs_bank     global route   -20.7     -490       -5.3  0         --
-P4     c9c7465   gs_bank     final          -14.6     -328       -8.2  --        0    59.1% utilization,
-                                                                                        extracted
-P4     c9c7465   gs_bank     sign-off       -13.1     -310       -8.2  --        8403 9 checks pass; gate-
-                                                                                        level bench fails
-P5     c433ed0   gs_bank     final          -29.7     -889       -8.4  2         --   equiv passes
-T4     c9c7465   gs_engine   clock tree     -174.0    -33,832    -135  --        --   partition branch
-T4     c9c7465   gs_engine   global route   -168.7    -64,273    -140  0         --   no repair
-=====  ========  ==========  =============  ========  =========  ====  ========  ===  ======================
+P4     c9c7465   gs_bank     final          -14.6     -328       -8.2  --        0      59.1% utilization,
+                                                                                          extracted
+P4     c9c7465   gs_bank     sign-off       -13.1     -310       -8.2  --        8,403  9 checks pass; gate-
+                                                                                          level bench fails
+P5     c433ed0   gs_bank     final          -29.7     -889       -8.4  2         --     equiv passes
+T4     c9c7465   gs_engine   clock tree     -174.0    -33,832    -135  --        --     partition branch
+T4     c9c7465   gs_engine   global route   -168.7    -64,273    -140  0         --     no repair
+P5     c433ed0   gs_bank     sign-off       -29.7     -889       -8.4  --        --     17 checks pass; slack,
+                                                                                          clocks, electrical open
+T5     c433ed0   gs_engine   global route   -287.7    -72,100    -42   0         --     no repair; registers
+                                                                                          600 to 900 ps at SS
+P6a    b887284   gs_bank     ECO            -13.7     -174       0.0   --        0      first ECO round; later
+                                                                                          lost its patch wires
+T6     --        gs_engine   global route   -212.3    -47,328    -51   0         --     taps; registers 400
+                                                                                          to 650 ps
+T7     1a1fabd   gs_engine   global route   -218.5    -25,255    -94   0         --     a stopped leaf-tuning
+                                                                                          try; route killed
+                                                                                          (out of memory)
+T8     b887284   gs_engine   clock tree     -161.8    -21,765    -61   --        --     taps and leaves;
+                                                                                          registers 500 to 600
+T8     b887284   gs_engine   global route   -192.9    -33,682    -50   0         --     array inputs worst;
+                                                                                          not detail-routed
+=====  ========  ==========  =============  ========  =========  ====  ========  =====  ======================
 
 P3 and T3 were run stage by stage with the flow's scripts at the commit given, the top's clock
 tree and routes from the partition's clock-tree views; their detailed routes were stopped. P4 and
 T4 were run by ``make`` at the commit given (the partition's sign-off row is the sign-off
 command's run on P4's final layout, with its DRC marker count). T4's detailed route was stopped.
+P5 to P6a and T5 to T8 were run by ``make`` at the commit given, except the clock stages of T7
+and T8, which were run by hand with the committed script and taken as the stage's result
+(``runs/taps_and_eco.rst`` says how, and why T7's came from a stopped try). T6 (no commit) ran with a
+working state of ``flow/cts_top.tcl`` that 1a1fabd extended (taps without leaf tuning), and P6a
+with the ECO script that b887284 commits (comments aside), before that commit. The P5 and P6a rows
+give sign-off's slack; P6a's ECO row is the stage's own extracted figure. Hold is rounded to the
+ps where the column is narrow; ``runs/taps_and_eco.rst`` has the tenths.
 
 Records:
 
@@ -55,6 +77,8 @@ Records:
 * ``clock_tree.rst``: runs P3 and T3, the clock trees, hold repair and global route.
 * ``route_and_signoff.rst``: runs P4 and T4, the partition routed to GDS and its first whole
   sign-off run, the top's partition clock branch and global route.
+* ``taps_and_eco.rst``: the whole sign-off run on P5, the partition's ECO stage (P6a, P6), and
+  the top's register tree on taps (T5 to T8).
 
 Pictures: ``gs_bank_place.png`` and ``gs_engine_place.png`` are the globally routed databases
 of runs P3 and T3, drawn by ``scripts/layout_picture.py``. ``gs_bank_route.png`` is P5's final partition.

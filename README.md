@@ -13,14 +13,15 @@ write-combining buffer, scatter-add and nine SRAM macros, 41 macros in all.
 
 ![Routed partition of run P5: accumulator columns west and east, the input-row memory below the north edge](runs/gs_bank_route.png)
 
-The engine is **not signed off**. The partition has been routed to GDS and through its first
-whole sign-off run in both modes (run P4, `runs/route_and_signoff.rst`): nine checks pass, and
-its gate-level bench fails on the final netlist, from a fault of the clock stage that the run
-brought out and that commit c433ed0 fixes. Run P5 rebuilt the partition from its clock stage
-with that fix, and sign-off's equivalence check proves its final netlist equal to the
-synthesised one; P5 misses setup by 29.7 ps and hold by 8.4 ps.
-The top has a clock tree and a global route with no overflow (T4), and no detailed route yet.
-The RTL is frozen (below), and `signoff/pending` lists what is open.
+The engine is **not signed off**. The partition has been routed to GDS and run through a whole
+sign-off run in both modes (run P5): 17 checks pass, among them the gate-level bench, DRC, LVS,
+power and IR drop, and slack, clocks and electrical stay open. A scripted ECO on its routed
+database (run P6a, `runs/taps_and_eco.rst`) took setup from -29.7 to -12.5 ps and hold to
+-0.3 ps, and mended the clock gates' test-enable edges; it lost the router's patch wires, which
+P6 keeps. The top has a register clock tree of its own on taps
+(`flow/cts_top.tcl`, run T8) and a global route with no overflow, and no detailed route yet: the
+last one (T7) was killed by the kernel's out-of-memory killer while the partition's stages ran
+beside it. The RTL is frozen (below), and `signoff/pending` lists what is open.
 
 ## Targets and measured results
 
@@ -31,28 +32,30 @@ The RTL is frozen (below), and `signoff/pending` lists what is open.
 | partial to accumulator write | at most 9 cycles | 7 (6 for a lone partial) | `+test=latency`, same run |
 | coverage | 90% of lines and branches | 100% and 98.9% (partition), 99.3% and 98.3% (top) | sign-off coverage check, commit 5838bd5 RTL |
 | mutants | 85% of 30 and 70% of 20 | 27/30 and 18/20 (partition), 26/30 and 19/20 (top) | sign-off mutants check, commit 5838bd5 |
-| partition cells | about 21,000 (42,000 planned in sign-off) | 20,771 after synthesis, 22,481 placed, 25,377 routed | run P4 |
-| top cells, own logic | about 18,000 (36,000 planned in sign-off) | 35,095 after synthesis, 42,506 after the tree | run T4 |
-| core clock, setup at SS | 889 ps, WNS not negative | partition -13.1 ps (sign-off, extracted); top -168.7 ps at global route | sign-off run on P4; T4 (global-route parasitics); estimates |
-| hold at FF | not negative | partition -8.2 ps (sign-off); top -139.7 ps at global route, not repaired | sign-off run on P4; T4 |
-| partition utilization | 54% | 53.7% at the floorplan, 59.1% routed | run P4, `scripts/measure_targets.tcl` |
+| partition cells | about 21,000 (42,000 planned in sign-off) | 20,771 after synthesis, 22,481 placed, 25,249 after the ECO | runs P4, P6 |
+| top cells, own logic | about 18,000 (36,000 planned in sign-off) | 35,095 after synthesis, 46,099 after the tree | run T8 |
+| core clock, setup at SS | 889 ps, WNS not negative | partition -12.5 ps (P6a); top -192.9 ps at global route (array inputs) | sign-off slack check on P6a (extracted); T8 (global-route parasitics); estimates |
+| hold at FF | not negative | partition -0.3 ps at SS, none at FF (P6a); top -49.7 ps at global route | sign-off slack check on P6a; T8 |
+| partition utilization | 54% | 53.7% at the floorplan, 59.1% routed | run P6a, `scripts/measure_targets.tcl` |
 | channels between partitions | at most 12 um | 10.368 um | run T3 |
 | outline | 2:1, fixed at RTL freeze | die 492.48 x 246.24 um (121,268 um2), partitions 86.832 x 141.48 um | runs P3, T3 floorplans |
-| SLVT share | at most 28% per level | 12.8% (partition, routed), 5.4% (top, after the tree) | runs P4, T4 |
-| skew at port registers | within 5% of the period of the mean | partition: up to 53.4 ps from the mean at SS (23 of 966 registers over 44.45 ps); top not measured on T4 | sign-off clocks check on P4 |
-| routing | no overflow, no DRC | partition: no overflow, detailed route with 0 router violations, but sign-off finds minimum-area and corner-spacing markers (the final DEF lost its patch wires); top: no overflow at global route | runs P4, T4, sign-off run on P4 |
+| SLVT share | at most 28% per level | 12.3% (partition, after the ECO), 4.1% (top, after the tree) | runs P6a, T8 |
+| skew at port registers | within 5% of the period of the mean | partition: up to 52.5 ps from the mean at SS (13 of 966 registers over 44.45 ps); top: 6,784 of 7,636 registers within 550 to 600 ps at SS on the tree's estimate, not measured by sign-off | sign-off clocks check on P6a; T8 |
+| routing | no overflow, no DRC | partition: 0 router violations; sign-off's routing check passed on P5 and failed on P6a (minimum-area markers: the ECO's database had lost its patch wires); top: no overflow at global route, not detail-routed | sign-off runs on P5, P6a; T8 |
 | scan chains | eight a level, at most 1,200 flops | 8 x 604-605 (partition), 8 x 969-970 (top), one lockup latch; shift check passes on all 8 and 40 chains | runs P3, T3, `scripts/scan_shift.sh` |
-| static IR drop, DRC, LVS | 3% per rail shared 1.0/2.0%; no violation | partition 0.81% (VDD), 0.77% (VSS) by the project's script (sign-off's could not run: the workload fails on the final netlist); DRC 8,403 markers, 7 M2 wires missing from the GDS | run P4 |
+| static IR drop, DRC, LVS | 3% per rail shared 1.0/2.0%; no violation | partition: sign-off's IR, DRC and LVS checks pass on P5; the project's script reads 1.20% (VDD, over its 1.0%) and 0.98% (VSS) on P6a with the default activity; top: no layout | sign-off run on P5; `make bank-targets` on P6a |
 
 Figures that rest on the macros' typical-only timing views are estimates. The runs are
 described in `runs/`, and `runs/clock_tree.rst` gives the clock tree and hold work.
 
-The main open faults: the partition's final netlist from P4 fails the gate-level bench (the
-clock stage fault above, fixed for P5); the partition misses setup by 13 ps and hold by 8 ps and
-its port-register skew by 9 ps; the top's register tree has gated branches far apart, which
-costs its array inputs up to 174 ps; the partitions' scan ports cross the die to the west edge
-in the functional mode's 0.3556 ns budget; and the top's RTL assertions in the hash table and
-credit counter fire from random starts before reset settles.
+The main open faults: the partition misses setup by 12.5 ps at its load and scatter inputs
+(P6a), its port-register skew by 8 ps and its clock-edge limit at 14 pins whose leaves are
+already driven by the largest buffer; the top has not been detail-routed since T4, and on T8 its
+setup repair cloned a tap buffer (fixed in the script, not yet run through global route), which
+leaves the array's partial-data inputs 108 ps short of hold; the partitions' chain ends reach the
+top's `scan_out` ports across the die in the functional mode's 0.3556 ns budget (181 ps short);
+and the top's RTL assertions in the hash table and credit counter fire from random starts before
+reset settles.
 
 ## RTL freeze
 
