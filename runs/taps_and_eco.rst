@@ -43,7 +43,8 @@ second, setup margin 20         --          --          stopped for the third
 third, and 15% slew margin      --          --          incremental route stopped, GRT-0232
 fourth, and congestion allowed  -128.8      -131.6      detours of up to 135 ps on data nets
 P6 (the first's margins, saved  --          --          the same 248 cells changed; its route was
-before its extraction)                                  in its fourth pass at the session's end
+before its extraction)                                  stopped at the session's end, 2 violations
+                                                        left after many passes
 ==============================  ==========  ==========  =========================================
 
 Sign-off's slack, electrical and clocks checks (``--only``) on P6a's final layout:
