@@ -1,7 +1,7 @@
 # Gather-scatter engine build
 
 SHELL := /bin/bash
-THREADS ?= 4
+THREADS ?= 8
 export TMPDIR := /tmp
 
 .PHONY: all bench model model-test lint ci signoff-bank signoff-top signoff fourstate clean
@@ -45,7 +45,7 @@ fourstate:
 # written, and the target fails at the end if any step failed.
 signoff: bank-abstract top-final
 	@failed=0; \
-	for step in signoff-bank signoff-top flat-timing targets scan-shift fourstate; do \
+	for step in signoff-bank signoff-top flat-timing targets scan-shift scan-shift-final fourstate; do \
 	  echo "=== $$step"; \
 	  $(MAKE) --no-print-directory $$step || { echo "=== $$step FAILED"; failed=1; }; \
 	done; \

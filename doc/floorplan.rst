@@ -103,9 +103,9 @@ lines again and stops. The top's stages from the floorplan to the route take the
 early views as inputs, so a changed partition clock tree reruns the top from its floorplan.
 
 ``THREADS`` sets ``set_thread_count`` in every OpenROAD stage and is one of the parameters of
-those stages, so a run with another thread count reruns them. Always run with
-``THREADS=8``, which the figures in this document were made with, although the Makefile's
-default is 4. ``BANK_JSON`` and ``TOP_JSON`` name the design files whose ``files`` list is
+those stages, so a run with another thread count reruns them. The default is 8, the count
+that the figures in this document were made with; keep it, so that every stage repeats
+exactly. ``BANK_JSON`` and ``TOP_JSON`` name the design files whose ``files`` list is
 synthesized. ``BANK_DIR`` and ``TOP_DIR`` move the build, and ``BANK_FUNC_SDC`` replaces the
 partition's functional SDC, which is how you try a changed constraint without touching the
 committed one.

@@ -112,12 +112,29 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
   -halo_width_x $pin_halo -halo_width_y $macro_halo
 
 # Place pins by edge: array north and DMA south, both over the row, and the rest west
-set row_span [format "%.3f-%.3f" $row_x0 $row_x1]
-set_io_pin_constraint -region top:$row_span -pin_names [get_ports arr_*]
-set_io_pin_constraint -region bottom:$row_span -pin_names [get_ports dma_*]
-set_io_pin_constraint -region left:* \
-  -pin_names [get_ports {ring_* clk_core clk_ring rst_core_n rst_ring_n scan_en scan_mode scan_in* scan_out*}]
-place_pins -hor_layers $layers($level,pins_h) -ver_layers $layers($level,pins_v) \
-  -min_distance 2 -min_distance_in_tracks
+# The pins are first placed from the partitions and macros alone. A placement
+# that ignores them then shows where their cells want to be, and the pins are
+# placed again over those cells, on the same edges; global placement starts
+# over from them. This keeps each array and DMA port beside its port
+# register: run T8, whose pins were placed once, left arr_req_valid 200 um
+# east of its register and missed setup by 192.9 ps there.
+# The cells that this placement moves are unplaced again afterwards, since
+# they are off the rows, and the power grid's connectivity check reads them.
+source $::env(FLOW_DIR)/pins_top.tcl
+place_top_pins
+set placed_before {}
+foreach inst [$block getInsts] {
+  if {[$inst isPlaced]} { dict set placed_before [$inst getName] 1 }
+}
+global_placement -skip_io -density $place_density($level) -pad_left 1 -pad_right 1
+place_top_pins
+set unplaced 0
+foreach inst [$block getInsts] {
+  if {![dict exists $placed_before [$inst getName]]} {
+    $inst setPlacementStatus NONE
+    incr unplaced
+  }
+}
+puts "FLOW $level pins placed again over a placement that ignored them; $unplaced cells unplaced again"
 
 save_stage 2_floorplan

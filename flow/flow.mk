@@ -1,6 +1,6 @@
 # Implementation flow: synthesis to global route for the bank partition and the top
 
-THREADS ?= 4
+THREADS ?= 8
 BANK_JSON ?= designs/gs_bank.json
 TOP_JSON ?= designs/gs_engine.json
 BANK_DIR ?= build/gs_bank
@@ -140,7 +140,7 @@ top-synth:
 
 top-floorplan: top-synth bank-early-views
 	@$(STAGE) --name $@ --stamp $(TOP_DIR)/2_floorplan.hash --log $(TOP_DIR)/logs/2_floorplan.log \
-	  $(call stage_inputs,flow/floorplan_top.tcl $(FLOW_COMMON) $(TOP_SDC) $(BANK_EARLY_VIEWS) $(TOP_DIR)/1_synth.v) \
+	  $(call stage_inputs,flow/floorplan_top.tcl flow/pins_top.tcl $(FLOW_COMMON) $(TOP_SDC) $(BANK_EARLY_VIEWS) $(TOP_DIR)/1_synth.v) \
 	  --param THREADS=$(THREADS) --output $(TOP_DIR)/2_floorplan.odb \
 	  -- env $(TOP_EARLY_ENV) $(OPENROAD) flow/floorplan_top.tcl
 

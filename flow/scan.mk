@@ -1,10 +1,11 @@
 # Scan insertion and shift check
 
 SCAN_SHIFT_DIR ?= build/scan/shift
+SCAN_SHIFT_FINAL_DIR ?= build/scan/shift_final
 SCAN_COMMON := flow/settings.tcl flow/stage.py
 SCAN_BENCH := scripts/scan_shift.sh tb/scan/scan_shift_tb.sv tb/scan/scan_flops.v $(wildcard rtl/macros/*.v)
 
-.PHONY: bank-scan-replace bank-scan-stitch top-scan-replace top-scan-stitch scan-shift
+.PHONY: bank-scan-replace bank-scan-stitch top-scan-replace top-scan-stitch scan-shift scan-shift-final
 
 # Feature bank partition
 # Flops are swapped before the power grid, and chains are stitched between
@@ -47,3 +48,13 @@ scan-shift: bank-scan-stitch top-scan-stitch
 	    $(BANK_DIR)/reports/scan_chains.txt $(TOP_DIR)/reports/scan_chains.txt) \
 	  --output $(SCAN_SHIFT_DIR)/gs_bank/shift.log --output $(SCAN_SHIFT_DIR)/gs_engine/shift.log \
 	  -- env BANK_DIR=$(BANK_DIR) TOP_DIR=$(TOP_DIR) SCAN_WORK=$(SCAN_SHIFT_DIR) scripts/scan_shift.sh
+
+# The same check on the final netlists, after clock tree, repairs and ECO,
+# whose hold buffers and resized cells sit on the chains too
+scan-shift-final: bank-final top-final
+	@$(STAGE) --name $@ --stamp $(SCAN_SHIFT_FINAL_DIR)/shift.hash --log $(SCAN_SHIFT_FINAL_DIR)/shift.log --verbose \
+	  $(call stage_inputs,$(SCAN_BENCH) $(BANK_DIR)/final.v $(TOP_DIR)/final.v \
+	    $(BANK_DIR)/reports/scan_chains.txt $(TOP_DIR)/reports/scan_chains.txt) \
+	  --output $(SCAN_SHIFT_FINAL_DIR)/gs_bank/shift.log --output $(SCAN_SHIFT_FINAL_DIR)/gs_engine/shift.log \
+	  -- env BANK_DIR=$(BANK_DIR) TOP_DIR=$(TOP_DIR) BANK_NETLIST=$(BANK_DIR)/final.v TOP_NETLIST=$(TOP_DIR)/final.v \
+	  SCAN_WORK=$(SCAN_SHIFT_FINAL_DIR) scripts/scan_shift.sh

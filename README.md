@@ -76,7 +76,7 @@ does not contain. `make model` needs Rumur (`apt-get install rumur`).
 | `make bench` | all twelve testbench runs in Verilator |
 | `make model` | the two Murphi protocol models and their planted faults |
 | `make model-test` | the reference model's unit tests and the generated test cases |
-| `make bank-final`, `make top-final` | the flow of each level to its GDS (doc/floorplan.rst, always with `THREADS=8`) |
+| `make bank-final`, `make top-final` | the flow of each level to its GDS (doc/floorplan.rst; eight threads by default) |
 | `make signoff` | both levels from a clean checkout, both sign-off runs and the project's own checks |
 | `make flat-timing`, `make targets` | flat timing across both levels, and the targets that sign-off does not measure |
 | `scripts/fourstate.sh` | the four-state reset check in Icarus |
