@@ -1,0 +1,99 @@
+The partition's ECO round P6 and the top's pins placed again (runs P6, T9)
+=========================================================================
+
+Figures are at SS with the stage's parasitics and hold at FF unless a line says otherwise; the
+sign-off figures are the sign-off command's.
+
+P6: the partition's ECO round, saved before its extraction
+-----------------------------------------------------------
+
+``make bank-abstract`` at commit 24fa7e5 ran the ECO stage (``flow/eco.tcl``, margins 5 ps
+for setup and 8 ps for hold) on P5's detailed route, then the final stage and the views. The
+ECO changed the same 248 cells and 379 nets as P6a, 17 clock drivers took a larger size, and the
+repair's estimate read 0.0 ps for setup and hold. All signal wires were removed and routed again:
+13,604 violations after the first pass, then 2,523, 1,987, 98 and 22, and 2 for several passes,
+before 0. The stage took 74.7 minutes. Extracted, the result reads WNS -13.7 ps (TNS -173.5 ps)
+and no hold miss; 25,249 cells, SLVT 12.3%.
+
+Whole sign-off run (``signoff run signoff/gs_bank.toml -j 6 --record``) on P6's final layout:
+23 checks pass, among them routing, gatesim, DRC, LVS, IR, power and equiv. The routing check
+passed; it is listed as failed only because ``signoff/pending`` still held a row for it from
+P6a, which is now removed. Open:
+
+* slack: setup -12.5 ps at SS (36 endpoints, by 157.5 ps in all), hold -0.3 ps at SS
+  (``sc_a_data[86]``). The worst setup path is ``ld_data[62]`` into its port register, 114 ps of
+  data path: the input budget counts from a register clocked at 315 ps (late-derated), and the
+  port register is clocked at 240 ps (early-derated), so about 50 ps of the miss is clock skew
+  between port registers, the same fault as the clocks check's.
+* clocks: port registers up to 52.5 ps from the mean at SS (limit 44.45 ps, 13 of 966, worst
+  ``u_wcb.a_data[138]``); clock edges up to 74.7 ps at TT (limit 60 ps, 14 of 4,835 pins, on
+  leaves already driven by BUFx16f).
+* electrical: 4 data pins with an edge up to 0.349 ns at SS (limit 0.32 ns, worst ``_32040_/A``).
+
+``make bank-targets`` on P6: utilization and chains pass (8 chains of at most 605 flops); the
+project's port-skew script reads 110.0 ps at SS and 71.6 ps at FF between the earliest and latest
+of 953 port registers (its limit 60 ps), and its IR script 1.20% on VDD (its limit 1.0%).
+
+The scan shift check on P6a's final netlist (``scripts/scan_shift.sh gs_bank`` with
+``BANK_NETLIST`` set to it) passed on all 8 chains; ``make scan-shift-final`` now runs the same
+check on both levels' final netlists.
+
+T9: the top's pins placed again over their cells
+-------------------------------------------------
+
+T8's worst path started at ``arr_req_valid``, whose pin the floorplan had placed at
+x = 316 um on the north edge, while its port register sat at x = 111 um: 103.5 ps in the input
+wire, a BUFx16f, and 47 ps more of wire before the first gate. The floorplan places the top's
+pins before any cell is placed, so the pins only followed the partitions and macros. The
+partition has placed its pins a second time after a placement that ignores them since P4;
+``flow/floorplan_top.tcl`` now does the same (``flow/pins_top.tcl``): the pins are placed, a
+placement that ignores them runs, the pins are placed again on the same edges over their cells,
+and the cells are unplaced again (they are off the rows, and the power grid's connectivity check
+reads them; the first try left them placed and the grid stage failed with PSM-0069). The I/O
+nets' length by half perimeter went from 352,118 um to 155,329 um.
+
+T9 was run by ``make`` at commit b975f8a from the floorplan:
+
+====================  ==========  ==========  ===============================================
+stage                 WNS (ps)    hold (ps)   notes
+====================  ==========  ==========  ===============================================
+global placement      -161.5      --          TNS -1,301 ps
+placement             -94.4       --          TNS -576 ps; the worst ten are functional-mode
+                                              paths from chain ends in u_bank2 and u_bank3 to
+                                              ``scan_out``; the array inputs left the list
+clock tree, before    -161.1      -103.4      taps tuned to 469.0 ps in 15 rounds (124 delay
+repair                                        buffers), leaves in 8 rounds (732 buffers)
+clock tree            -156.6      -7.7        45,654 cells
+global route, before  -147.1      -36.4
+repair
+global route          -126.4      -26.0       TNS -16,473 ps (T8 -33,682 ps); 47,108 cells,
+                                              SLVT 4.5%; no overflow; densest edge on
+                                              u_bank3's north edge, M5, 76.7%
+====================  ==========  ==========  ===============================================
+
+At global route the worst setup paths run from ``arr_part_index`` and ``arr_part_mask`` into the
+scatter lanes' bank selects (``u_scatter.g_bank[k].first``/``second``, ``sc_b_valid``): five to
+six gates after the input buffer, against about 260 ps that the 578 ps budget leaves. The
+specification's plan registers every array port at its pin; ``partial_port`` decodes these two
+inputs into each bank's select registers first, and those registers sit over their own banks,
+up to 300 um apart, while each index bit feeds all four. The fix is to register the inputs at
+the pin and decode a cycle later (the partial-to-accumulator latency has two cycles in hand), or
+to keep the select registers beside the pins; neither is made in this run. The
+functional-mode ``scan_out`` paths from u_bank2 and u_bank3 follow (-110.0 ps at
+``scan_out[34]``). The worst hold misses are ``arr_part_data`` inputs into the partial rows
+(-26.0 ps, 1,329 hold buffers inserted, "unable to repair all hold checks within margin").
+
+The clock stage's setup repair again cloned two tap buffers although the clock nets and the
+cells that drive them were held (``setDoNotTouch``): ``clone_1_clktap8`` drives 30 and
+``clone_1_clktap15`` 9 of the DMA load-data port registers in the south band straight from the
+tap, ahead of their leaves. In this OpenROAD build the resizer's clone move does not honour an
+instance's dont-touch; the next top run leaves cloning out of the repairs after the tree.
+
+T9's detailed route
+-------------------
+
+``make top-route`` on T9's global route, alone on the machine with 12 threads: 22,644
+violations after the first pass (35 minutes, against about 55 minutes for T7's first pass at 8
+threads), then 3,757, 2,833, 163 and 33 after the fifth; from the sixth pass on it stayed
+between 26 and 42, at up to 30 GB. The run was still going when this
+record was written, so no figure after the route stands here yet.

@@ -13,15 +13,14 @@ write-combining buffer, scatter-add and nine SRAM macros, 41 macros in all.
 
 ![Routed partition of run P5: accumulator columns west and east, the input-row memory below the north edge](runs/gs_bank_route.png)
 
-The engine is **not signed off**. The partition has been routed to GDS and run through a whole
-sign-off run in both modes (run P5): 17 checks pass, among them the gate-level bench, DRC, LVS,
-power and IR drop, and slack, clocks and electrical stay open. A scripted ECO on its routed
-database (run P6a, `runs/taps_and_eco.rst`) took setup from -29.7 to -12.5 ps and hold to
--0.3 ps, and mended the clock gates' test-enable edges; it lost the router's patch wires, which
-P6 keeps. The top has a register clock tree of its own on taps
-(`flow/cts_top.tcl`, run T8) and a global route with no overflow, and no detailed route yet: the
-last one (T7) was killed by the kernel's out-of-memory killer while the partition's stages ran
-beside it. The RTL is frozen (below), and `signoff/pending` lists what is open.
+The engine is **not signed off**. The partition has been routed to GDS and run through whole
+sign-off runs in both modes: on P6, its scripted ECO round on the routed database
+(`runs/top_pins_and_route.rst`), 23 checks pass, among them routing, the gate-level bench, DRC,
+LVS, power and IR drop, and slack (-12.5 ps setup, -0.3 ps hold), clocks and electrical stay
+open. The top has a register clock tree of its own on taps (`flow/cts_top.tcl`) and, since run
+T9, pins placed again over their cells; T9's global route has no overflow and WNS -126.4 ps,
+and its detailed route was still running when this was written, so the top has no GDS and no
+sign-off run yet. The RTL is frozen (below), and `signoff/pending` lists what is open.
 
 ## Targets and measured results
 
@@ -33,29 +32,30 @@ beside it. The RTL is frozen (below), and `signoff/pending` lists what is open.
 | coverage | 90% of lines and branches | 100% and 98.9% (partition), 99.3% and 98.3% (top) | sign-off coverage check, commit 5838bd5 RTL |
 | mutants | 85% of 30 and 70% of 20 | 27/30 and 18/20 (partition), 26/30 and 19/20 (top) | sign-off mutants check, commit 5838bd5 |
 | partition cells | about 21,000 (42,000 planned in sign-off) | 20,771 after synthesis, 22,481 placed, 25,249 after the ECO | runs P4, P6 |
-| top cells, own logic | about 18,000 (36,000 planned in sign-off) | 35,095 after synthesis, 46,099 after the tree | run T8 |
-| core clock, setup at SS | 889 ps, WNS not negative | partition -12.5 ps (P6a); top -192.9 ps at global route (array inputs) | sign-off slack check on P6a (extracted); T8 (global-route parasitics); estimates |
-| hold at FF | not negative | partition -0.3 ps at SS, none at FF (P6a); top -49.7 ps at global route | sign-off slack check on P6a; T8 |
-| partition utilization | 54% | 53.7% at the floorplan, 59.1% routed | run P6a, `scripts/measure_targets.tcl` |
+| top cells, own logic | about 18,000 (36,000 planned in sign-off) | 35,095 after synthesis, 45,654 after the tree, 47,108 at global route | run T9 |
+| core clock, setup at SS | 889 ps, WNS not negative | partition -12.5 ps (P6); top -126.4 ps at global route (array index inputs) | sign-off slack check on P6 (extracted); T9 (global-route parasitics); estimates |
+| hold at FF | not negative | partition -0.3 ps at SS, none at FF (P6); top -26.0 ps at global route | sign-off slack check on P6; T9 |
+| partition utilization | 54% | 53.7% at the floorplan, 59.1% routed | run P6, `scripts/measure_targets.tcl` |
 | channels between partitions | at most 12 um | 10.368 um | run T3 |
 | outline | 2:1, fixed at RTL freeze | die 492.48 x 246.24 um (121,268 um2), partitions 86.832 x 141.48 um | runs P3, T3 floorplans |
-| SLVT share | at most 28% per level | 12.3% (partition, after the ECO), 4.1% (top, after the tree) | runs P6a, T8 |
-| skew at port registers | within 5% of the period of the mean | partition: up to 52.5 ps from the mean at SS (13 of 966 registers over 44.45 ps); top: 6,784 of 7,636 registers within 550 to 600 ps at SS on the tree's estimate, not measured by sign-off | sign-off clocks check on P6a; T8 |
-| routing | no overflow, no DRC | partition: 0 router violations; sign-off's routing check passed on P5 and failed on P6a (minimum-area markers: the ECO's database had lost its patch wires); top: no overflow at global route, not detail-routed | sign-off runs on P5, P6a; T8 |
-| scan chains | eight a level, at most 1,200 flops | 8 x 604-605 (partition), 8 x 969-970 (top), one lockup latch; shift check passes on all 8 and 40 chains | runs P3, T3, `scripts/scan_shift.sh` |
-| static IR drop, DRC, LVS | 3% per rail shared 1.0/2.0%; no violation | partition: sign-off's IR, DRC and LVS checks pass on P5; the project's script reads 1.20% (VDD, over its 1.0%) and 0.98% (VSS) on P6a with the default activity; top: no layout | sign-off run on P5; `make bank-targets` on P6a |
+| SLVT share | at most 28% per level | 12.3% (partition, after the ECO), 4.5% (top, at global route) | runs P6, T9 |
+| skew at port registers | within 5% of the period of the mean | partition: up to 52.5 ps from the mean at SS (13 of 966 registers over 44.45 ps; 42.5 ps at TT and 38.1 ps at FF pass); top: not measured by sign-off | sign-off clocks check on P6 |
+| routing | no overflow, no DRC | partition: 0 router violations, sign-off's routing check passes; top: no overflow at global route, detailed route running | sign-off run on P6; T9 |
+| scan chains | eight a level, at most 1,200 flops | 8 x 604-605 (partition), 8 x 969-970 (top), one lockup latch; shift check passes on all 8 and 40 stitched chains and on the partition's final netlist | runs P3, T3, P6a, `scripts/scan_shift.sh` |
+| static IR drop, DRC, LVS | 3% per rail shared 1.0/2.0%; no violation | partition: sign-off's IR, DRC and LVS checks pass on P6; the project's script reads 1.20% (VDD, over its 1.0%) and 0.98% (VSS) with the default activity; top: no layout | sign-off run on P6; `make bank-targets` on P6 |
 
 Figures that rest on the macros' typical-only timing views are estimates. The runs are
 described in `runs/`, and `runs/clock_tree.rst` gives the clock tree and hold work.
 
 The main open faults: the partition misses setup by 12.5 ps at its load and scatter inputs
-(P6a), its port-register skew by 8 ps and its clock-edge limit at 14 pins whose leaves are
-already driven by the largest buffer; the top has not been detail-routed since T4, and on T8 its
-setup repair cloned a tap buffer (fixed in the script, not yet run through global route), which
-leaves the array's partial-data inputs 108 ps short of hold; the partitions' chain ends reach the
-top's `scan_out` ports across the die in the functional mode's 0.3556 ns budget (181 ps short);
-and the top's RTL assertions in the hash table and credit counter fire from random starts before
-reset settles.
+(P6), whose port registers are clocked about 50 ps before the register that their budget counts
+from, its port-register skew by 8 ps at SS and its clock-edge limit at 14 pins whose leaves are
+already driven by the largest buffer; at the top, the array's `arr_part_index` and
+`arr_part_mask` inputs reach the scatter lanes' bank selects through logic (-126.4 ps at global
+route, T9), the clock stage's setup repair cloned two tap buffers although the clock cells were
+held, the partitions' chain ends reach the top's `scan_out` ports across the die in the
+functional mode's 0.3556 ns budget (-110.0 ps), and the top's RTL assertions in the hash table
+and credit counter fire from random starts before reset settles.
 
 ## RTL freeze
 
@@ -80,7 +80,7 @@ does not contain. `make model` needs Rumur (`apt-get install rumur`).
 | `make signoff` | both levels from a clean checkout, both sign-off runs and the project's own checks |
 | `make flat-timing`, `make targets` | flat timing across both levels, and the targets that sign-off does not measure |
 | `scripts/fourstate.sh` | the four-state reset check in Icarus |
-| `scripts/scan_shift.sh` | the scan shift simulation through every chain |
+| `make scan-shift`, `make scan-shift-final` | the scan shift simulation (`scripts/scan_shift.sh`) through every chain of both levels, on the stitched and on the final netlists |
 | `signoff run signoff/gs_bank.toml` | sign-off of the partition (then `signoff/gs_engine.toml`) |
 
 Make `build/` a link to a folder outside the checkout (for example under `/var/cache`) before
