@@ -854,7 +854,14 @@ foreach net [dict get [clock_network] nets] {
 }
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence $repair_sequence
+# Setup repair runs without cloning here. Holding the cells as well did not
+# stop it either: in run T9 the clone move still copied two tap buffers
+# (clone_1_clktap8 and clone_1_clktap15), which then clocked 39 of the DMA
+# load-data port registers straight from their taps, ahead of their leaves.
+# In this OpenROAD build the clone move does not read an instance's
+# dont-touch.
+set tree_repair_sequence [join [lsearch -all -inline -not -exact [split $repair_sequence ,] clone] ,]
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence $tree_repair_sequence
 free_hold_buffers
 # Hold repair may not make a setup miss worse. Allowed to (run P4), it put
 # 80 ps hold buffers at the start of the write-combining adders and left the

@@ -30,12 +30,25 @@ P6a, which is now removed. Open:
   leaves already driven by BUFx16f).
 * electrical: 4 data pins with an edge up to 0.349 ns at SS (limit 0.32 ns, worst ``_32040_/A``).
 
+Where the late port registers are, read on P6's final database and extraction at SS by a
+throw-away script (not committed): the latest are the scatter-lane registers
+``u_wcb.a_data[136..139]`` and ``b_data[136..139]`` at 360 to 370 ps (mean of all registers
+315 ps), on ``clknet_leaf_35_clk_core_regs``, which also carries the clock pin of
+``u_accumulators.pair[3].u_upper.u_macro`` 40 um to the south (382 ps there). Its neighbours
+``leaf_33`` and ``leaf_34`` (20 registers each) are at 359 to 362 ps too, while ``leaf_36`` is at
+303 ps: the branch above those three leaves is late as a whole. A first try of moving late
+leaves onto an earlier net of the same gating domain (throw-away script, on P6's final database
+with placement estimates for the clock wires, not committed) moved 13 leaf drivers whose
+registers were over 30 ps after the mean: 3 came earlier (by up to 28 ps) and 10 later (by up to
+27 ps), because each move loads its new net and adds up to 28 um of wire. Such moves need a
+check after each one and a way back, which the next round's ECO is to have.
+
 ``make bank-targets`` on P6: utilization and chains pass (8 chains of at most 605 flops); the
 project's port-skew script reads 110.0 ps at SS and 71.6 ps at FF between the earliest and latest
 of 953 port registers (its limit 60 ps), and its IR script 1.20% on VDD (its limit 1.0%).
 
-The scan shift check on P6a's final netlist (``scripts/scan_shift.sh gs_bank`` with
-``BANK_NETLIST`` set to it) passed on all 8 chains; ``make scan-shift-final`` now runs the same
+The scan shift check on P6a's and on P6's final netlist (``scripts/scan_shift.sh gs_bank``
+with ``BANK_NETLIST`` set to it) passed on all 8 chains; ``make scan-shift-final`` now runs the same
 check on both levels' final netlists.
 
 T9: the top's pins placed again over their cells
@@ -77,8 +90,11 @@ six gates after the input buffer, against about 260 ps that the 578 ps budget le
 specification's plan registers every array port at its pin; ``partial_port`` decodes these two
 inputs into each bank's select registers first, and those registers sit over their own banks,
 up to 300 um apart, while each index bit feeds all four. The fix is to register the inputs at
-the pin and decode a cycle later (the partial-to-accumulator latency has two cycles in hand), or
-to keep the select registers beside the pins; neither is made in this run. The
+the pin and decode a cycle later, with the row data taking the same extra stage (about 1,024
+more flops, and one more cycle of partial-to-accumulator latency against the two in hand). Moving
+the select registers beside the pins instead would lengthen their paths through the crossbar
+slices into the partitions' scatter inputs, which have budgets of their own. Neither is made in
+this run. The
 functional-mode ``scan_out`` paths from u_bank2 and u_bank3 follow (-110.0 ps at
 ``scan_out[34]``). The worst hold misses are ``arr_part_data`` inputs into the partial rows
 (-26.0 ps, 1,329 hold buffers inserted, "unable to repair all hold checks within margin").
