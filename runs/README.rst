@@ -63,6 +63,8 @@ T9     b975f8a   gs_engine   placement      -94.4     -576       --    --       
 T9     b975f8a   gs_engine   clock tree     -156.6    -18,022    -7.7  --        --     45,654 cells
 T9     b975f8a   gs_engine   global route   -126.4    -16,473    -26   0         --     array index inputs
                                                                                           worst
+T9     211a556   gs_engine   detailed       --        --         --    --        26     stopped after 20
+                             route                                                        passes
 =====  ========  ==========  =============  ========  =========  ====  ========  =====  ======================
 
 P3 and T3 were run stage by stage with the flow's scripts at the commit given, the top's clock

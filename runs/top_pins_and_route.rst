@@ -111,5 +111,7 @@ T9's detailed route
 ``make top-route`` on T9's global route, alone on the machine with 12 threads: 22,644
 violations after the first pass (35 minutes, against about 55 minutes for T7's first pass at 8
 threads), then 3,757, 2,833, 163 and 33 after the fifth; from the sixth pass on it stayed
-between 26 and 42, at up to 30 GB. The run was still going when this
-record was written, so no figure after the route stands here yet.
+between 26 and 42, at up to 30 GB, most passes taking one to two minutes and every fourth or
+so nine to ten. After 20 passes (26 violations, about 2 h 25 min in) it was stopped: at that pace its
+64 passes would have ended past this session, and the clock stage had changed (no cloning), so
+that the top runs again from its clock tree in any case. T9 has no detailed route.

@@ -19,8 +19,8 @@ sign-off runs in both modes: on P6, its scripted ECO round on the routed databas
 LVS, power and IR drop, and slack (-12.5 ps setup, -0.3 ps hold), clocks and electrical stay
 open. The top has a register clock tree of its own on taps (`flow/cts_top.tcl`) and, since run
 T9, pins placed again over their cells; T9's global route has no overflow and WNS -126.4 ps,
-and its detailed route was still running when this was written, so the top has no GDS and no
-sign-off run yet. The RTL is frozen (below), and `signoff/pending` lists what is open.
+and its detailed route was stopped at 26 violations after 20 passes, so the top has no GDS and
+no sign-off run yet. The RTL is frozen (below), and `signoff/pending` lists what is open.
 
 ## Targets and measured results
 
@@ -40,7 +40,7 @@ sign-off run yet. The RTL is frozen (below), and `signoff/pending` lists what is
 | outline | 2:1, fixed at RTL freeze | die 492.48 x 246.24 um (121,268 um2), partitions 86.832 x 141.48 um | runs P3, T3 floorplans |
 | SLVT share | at most 28% per level | 12.3% (partition, after the ECO), 4.5% (top, at global route) | runs P6, T9 |
 | skew at port registers | within 5% of the period of the mean | partition: up to 52.5 ps from the mean at SS (13 of 966 registers over 44.45 ps; 42.5 ps at TT and 38.1 ps at FF pass); top: not measured by sign-off | sign-off clocks check on P6 |
-| routing | no overflow, no DRC | partition: 0 router violations, sign-off's routing check passes; top: no overflow at global route, detailed route running | sign-off run on P6; T9 |
+| routing | no overflow, no DRC | partition: 0 router violations, sign-off's routing check passes; top: no overflow at global route, detailed route stopped at 26 violations | sign-off run on P6; T9 |
 | scan chains | eight a level, at most 1,200 flops | 8 x 604-605 (partition), 8 x 969-970 (top), one lockup latch; shift check passes on all 8 and 40 stitched chains and on the partition's final netlist | runs P3, T3, P6, `scripts/scan_shift.sh` |
 | static IR drop, DRC, LVS | 3% per rail shared 1.0/2.0%; no violation | partition: sign-off's IR, DRC and LVS checks pass on P6; the project's script reads 1.20% (VDD, over its 1.0%) and 0.98% (VSS) with the default activity; top: no layout | sign-off run on P6; `make bank-targets` on P6 |
 
