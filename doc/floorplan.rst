@@ -269,7 +269,12 @@ partition.
 
 Array pins are spread over the north edge above the row, DMA pins over the south edge above the
 row, and the ring, clock, reset and scan pins over the west edge. The top places its pins on M7
-on the north and south edges and on M6 on the west edge.
+on the north and south edges and on M6 on the west edge. As in the partition, the pins are
+placed twice (``flow/pins_top.tcl``): first from the partitions and macros alone, then, after a
+placement that ignores them, again on the same edges over the cells that they connect to, and
+the cells are unplaced before the power grid. Placed once (run T8), ``arr_req_valid`` stood
+200 um east of its port register; placed twice (run T9), the length of the I/O nets by half
+perimeter fell from 352,118 um to 155,329 um.
 
 Power grid
 ~~~~~~~~~~
