@@ -843,7 +843,12 @@ report_hold_endpoints 5_cts_tree
 # The clock network, nets and the cells that drive them, is kept out of the
 # repairs from here on: in run T7 setup repair cloned a tap buffer and split
 # its loads (clone_1_clktap11, 24 loads, a 230 ps edge at clock gates 77 ps
-# of wire away). Holding the nets alone (T8) did not stop the cloning.
+# of wire away). That copy, and clone_1_clktap8 and clone_1_clktap15 in runs
+# T9 and T10, came from the tree builder, which copies the driver of a root
+# net whose sinks form groups far apart unless the driver is fixed in place;
+# setup repair without cloning (T10) kept them. Fixed taps (trial T11) had no
+# copies but a 300 ps spread below the taps that mix the north and south
+# bands, so the taps are left free until their groups are drawn by band.
 foreach net [dict get [clock_network] nets] {
   $net setDoNotTouch 1
   foreach iterm [$net getITerms] {
@@ -854,14 +859,7 @@ foreach net [dict get [clock_network] nets] {
 }
 detailed_placement
 estimate_parasitics -placement
-# Setup repair runs without cloning here. Holding the cells as well did not
-# stop it either: in run T9 the clone move still copied two tap buffers
-# (clone_1_clktap8 and clone_1_clktap15), which then clocked 39 of the DMA
-# load-data port registers straight from their taps, ahead of their leaves.
-# In this OpenROAD build the clone move does not read an instance's
-# dont-touch.
-set tree_repair_sequence [join [lsearch -all -inline -not -exact [split $repair_sequence ,] clone] ,]
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence $tree_repair_sequence
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence $repair_sequence
 free_hold_buffers
 # Hold repair may not make a setup miss worse. Allowed to (run P4), it put
 # 80 ps hold buffers at the start of the write-combining adders and left the

@@ -65,14 +65,19 @@ T9     b975f8a   gs_engine   global route   -126.4    -16,473    -26   0        
                                                                                           worst
 T9     211a556   gs_engine   detailed       --        --         --    --        26     stopped after 20
                              route                                                        passes
+T10    2bb2d60   gs_engine   clock tree     -156.7    -25,409    -7.7  --        --     repair without its
+                                                                                          clone move
+T11    --        gs_engine   clock tree,    -213.2    -71,639    -315  --        --     trial: taps fixed
+                             before repair                                                during the tree
 =====  ========  ==========  =============  ========  =========  ====  ========  =====  ======================
 
 P3 and T3 were run stage by stage with the flow's scripts at the commit given, the top's clock
 tree and routes from the partition's clock-tree views; their detailed routes were stopped. P4 and
 T4 were run by ``make`` at the commit given (the partition's sign-off row is the sign-off
 command's run on P4's final layout, with its DRC marker count). T4's detailed route was stopped.
-P6 and T9 were run by ``make`` at the commit given, with the default of eight threads (twelve
-for T9's detailed route). P5 to P6a and T5 to T8 were run by ``make`` at the commit given, except the clock stages of T7
+P6, T9 and T10 were run by ``make`` at the commit given, with the default of eight threads
+(twelve for T9's detailed route); T11 is a trial by hand with a changed clock stage script
+that was not committed (``runs/top_pins_and_route.rst``). P5 to P6a and T5 to T8 were run by ``make`` at the commit given, except the clock stages of T7
 and T8, which were run by hand with the committed script and taken as the stage's result
 (``runs/taps_and_eco.rst`` says how, and why T7's came from a stopped try). T6 (no commit) ran with a
 working state of ``flow/cts_top.tcl`` that 1a1fabd extended (taps without leaf tuning), and P6a
@@ -91,8 +96,9 @@ Records:
   sign-off run, the top's partition clock branch and global route.
 * ``taps_and_eco.rst``: the whole sign-off run on P5, the partition's ECO stage (P6a, P6), and
   the top's register tree on taps (T5 to T8).
-* ``top_pins_and_route.rst``: P6's whole sign-off run, and the top's pins placed again over
-  their cells (T9) through global route, with its detailed route.
+* ``top_pins_and_route.rst``: P6's whole sign-off run, the top's pins placed again over their
+  cells (T9) through global route, with its detailed route, and the copied tap buffers (T10,
+  T11).
 
 Pictures: ``gs_bank_place.png`` and ``gs_engine_place.png`` are the globally routed databases
 of runs P3 and T3, drawn by ``scripts/layout_picture.py``. ``gs_bank_route.png`` is P5's final partition.

@@ -99,11 +99,10 @@ functional-mode ``scan_out`` paths from u_bank2 and u_bank3 follow (-110.0 ps at
 ``scan_out[34]``). The worst hold misses are ``arr_part_data`` inputs into the partial rows
 (-26.0 ps, 1,329 hold buffers inserted, "unable to repair all hold checks within margin").
 
-The clock stage's setup repair again cloned two tap buffers although the clock nets and the
-cells that drive them were held (``setDoNotTouch``): ``clone_1_clktap8`` drives 30 and
-``clone_1_clktap15`` 9 of the DMA load-data port registers in the south band straight from the
-tap, ahead of their leaves. In this OpenROAD build the resizer's clone move does not honour an
-instance's dont-touch; the next top run leaves cloning out of the repairs after the tree.
+The clock stage again held copies of two tap buffers although the clock nets and the cells
+that drive them were held (``setDoNotTouch``) before its repairs: ``clone_1_clktap8`` drives 30
+and ``clone_1_clktap15`` 9 of the DMA load-data port registers in the south band straight from
+the tap, ahead of their leaves. T10 (below) showed where they come from.
 
 T9's detailed route
 -------------------
@@ -115,3 +114,30 @@ between 26 and 42, at up to 30 GB, most passes taking one to two minutes and eve
 so nine to ten. After 20 passes (26 violations, about 2 h 25 min in) it was stopped: at that pace its
 64 passes would have ended past this session, and the clock stage had changed (no cloning), so
 that the top runs again from its clock tree in any case. T9 has no detailed route.
+
+T10: the copied tap buffers
+---------------------------
+
+T10 (make at commit 2bb2d60, from T9's placement) ran the clock stage with setup repair
+without its clone move, on the reading that the repair had copied the taps. The repair then
+cloned nothing (T9's had cloned 43 cells), and the clock stage read WNS -156.7 ps, TNS
+-25,409 ps (T9: -156.6 ps, -18,022 ps) and hold -7.7 ps at FF, but ``clone_1_clktap8`` and
+``clone_1_clktap15`` were there as before. Their source is the tree builder: before it builds
+a tree it copies the driver of each root net whose sinks form groups far apart and moves the
+copies to the groups, unless that driver is fixed in place (OpenROAD's ``TritonCTS``,
+``cloneClockGaters``). Tap 8 and tap 15 each hold registers in the north band and DMA load-data
+registers in the south band.
+
+T11, a trial by hand with ``flow/cts_top.tcl`` changed to hold the taps fixed while the tree
+builder runs (6 threads, in a folder of its own, on T9's placement): the taps were tuned to
+444.9 ps in 12 rounds with 100 delay buffers (T9: 469.0 ps, 15 rounds, 124), but after the tree
+and its tuning the stage read WNS -213.2 ps, TNS -71,639 ps and hold -314.5 ps before repair
+(T10: -161.1 ps, -25,294 ps, -103.4 ps). The worst hold misses are between neighbouring
+``arr_tile_data`` port registers on the scan path, about 300 ps apart in clock: without the
+copies, a tap that holds registers in both bands has both groups under one tree. The trial was
+stopped there and the script went back to T9's (comments aside): the taps stay free until
+their groups are drawn by band, so that no tap holds registers in both the north and the south
+band.
+
+T10's global route (make, with repair) is in the table of runs when it finished within this
+session; its clock stage differs from the committed script only in the repair's clone move.

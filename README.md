@@ -52,8 +52,8 @@ The main open faults: the partition misses setup by 12.5 ps at its load and scat
 from, its port-register skew by 8 ps at SS and its clock-edge limit at 14 pins whose leaves are
 already driven by the largest buffer; at the top, the array's `arr_part_index` and
 `arr_part_mask` inputs reach the scatter lanes' bank selects through logic (-126.4 ps at global
-route, T9), the clock stage's setup repair cloned two tap buffers although the clock cells were
-held, the partitions' chain ends reach the top's `scan_out` ports across the die in the
+route, T9), the tree builder copies two tap buffers whose registers lie in both the north and
+the south band (the taps are to be grouped by band), the partitions' chain ends reach the top's `scan_out` ports across the die in the
 functional mode's 0.3556 ns budget (-110.0 ps), and the top's RTL assertions in the hash table
 and credit counter fire from random starts before reset settles.
 
