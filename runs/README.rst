@@ -67,6 +67,7 @@ T9     211a556   gs_engine   detailed       --        --         --    --       
                              route                                                        passes
 T10    2bb2d60   gs_engine   clock tree     -156.7    -25,409    -7.7  --        --     repair without its
                                                                                           clone move
+T10    2bb2d60   gs_engine   global route   -141.3    -27,641    -37   0         --     worse than T9
 T11    --        gs_engine   clock tree,    -213.2    -71,639    -315  --        --     trial: taps fixed
                              before repair                                                during the tree
 =====  ========  ==========  =============  ========  =========  ====  ========  =====  ======================

@@ -139,5 +139,7 @@ stopped there and the script went back to T9's (comments aside): the taps stay f
 their groups are drawn by band, so that no tap holds registers in both the north and the south
 band.
 
-T10's global route (make, with repair) is in the table of runs when it finished within this
-session; its clock stage differs from the committed script only in the repair's clone move.
+T10's global route (make, with repair; its clock stage differs from the committed script only
+in the repair's clone move) read WNS -141.3 ps (``scan_out[34]``, then the builder's and the hash
+table's paths into their macros), TNS -27,641 ps and hold -36.8 ps at FF, with no overflow
+(47,235 cells): worse than T9 on each figure, so the clone move stays in the repair.
