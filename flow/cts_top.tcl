@@ -313,7 +313,32 @@ foreach iterm [$tap_clock_net getITerms] {
   lassign [[$iterm getInst] getLocation] x y
   lappend sinks [list $iterm $x $y]
 }
-set groups [split_by_place $sinks $tap_size]
+# Taps are grouped within one band: the north band over the row of
+# partitions, the south band below it, and the rows in between (west of the
+# row and in its channels). A tap whose sinks lay in both the north and the
+# south band (taps 8 and 15 of run T9) was copied by the tree builder, which
+# splits a root net's driver when its sinks form far groups, and the copy
+# clocked 39 DMA load-data port registers straight from the tap; with the
+# taps held fixed instead (trial T11) no copy was made but the sinks below
+# those taps, about 300 ps of wire apart, were left that far apart in time.
+set by_band [dict create north {} middle {} south {}]
+foreach entry $sinks {
+  set y [lindex $entry 2]
+  if {$y >= $band_high} {
+    dict lappend by_band north $entry
+  } elseif {$y < $band_low} {
+    dict lappend by_band south $entry
+  } else {
+    dict lappend by_band middle $entry
+  }
+}
+set groups {}
+dict for {band members} $by_band {
+  if {[llength $members]} {
+    lappend groups {*}[split_by_place $members $tap_size]
+  }
+  puts "FLOW $level $band band: [llength $members] tap sinks"
+}
 set taps {}
 set tap_registers [dict create]
 set trunk_nets {}
