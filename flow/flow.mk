@@ -29,10 +29,11 @@ BANK_EARLY_VIEWS := $(BANK_EARLY)/gs_bank.lef $(foreach corner,SS FF TT,$(BANK_E
 # since their trees' skew (registers from 338 to 943 ps at SS in T5) left
 # misses that repair could not reach.
 TOP_GATE_LEAF_SIZE ?= 16
-# The top's detailed route runs alone on the machine with 12 threads (about
-# 30 GB at 8 threads; its memory grows with the routed shapes, not the
-# threads), which shortens its first pass; every other stage keeps THREADS.
-TOP_ROUTE_THREADS ?= 12
+# The top's detailed route runs alone on the machine with 14 of its 15 cores
+# (T9 peaked at 29.9 GB on 12 threads; its memory grows with the routed
+# shapes more than with the threads), which shortens its first passes; every
+# other stage keeps THREADS.
+TOP_ROUTE_THREADS ?= 14
 TOP_GRT_REPAIR ?= 1
 TOP_EARLY_ENV := FLOW_DIR=flow THREADS=$(THREADS) LEVEL=gs_engine OUT_DIR=$(TOP_DIR) \
 	SDC_FILE=$(TOP_FUNC_SDC) SHIFT_SDC_FILE=$(TOP_SHIFT_SDC) PYTHON_EXE=$(PYTHON_EXE) BLOCK_CELLS=gs_bank \
@@ -180,9 +181,9 @@ top-grt: top-cts
 
 top-route: top-grt
 	@$(STAGE) --name $@ --stamp $(TOP_DIR)/7_route.hash --log $(TOP_DIR)/logs/7_route.log \
-	  $(call stage_inputs,flow/route.tcl $(FLOW_COMMON) $(TOP_SDC) $(BANK_EARLY_VIEWS) $(TOP_DIR)/6_grt.odb) \
+	  $(call stage_inputs,flow/route_top.tcl $(FLOW_COMMON) $(TOP_SDC) $(BANK_EARLY_VIEWS) $(TOP_DIR)/6_grt.odb) \
 	  --param THREADS=$(TOP_ROUTE_THREADS) --output $(TOP_DIR)/7_route.odb \
-	  -- env $(TOP_EARLY_ENV) THREADS=$(TOP_ROUTE_THREADS) $(OPENROAD) flow/route.tcl
+	  -- env $(TOP_EARLY_ENV) THREADS=$(TOP_ROUTE_THREADS) $(OPENROAD) flow/route_top.tcl
 
 top-eco: top-route
 	@$(STAGE) --name $@ --stamp $(TOP_DIR)/8_eco.hash --log $(TOP_DIR)/logs/8_eco.log \
