@@ -5,7 +5,16 @@ source $::env(FLOW_DIR)/common.tcl
 load_stage_corners $out_dir/$::env(ROUTED_STAGE).odb
 read_constraints_after_tree
 
-# Connect the supplies of every cell the route stage added
+# Connect the supplies of every cell the route stage added. The top's clock
+# stage holds its tree's cells (setDoNotTouch) against the later repairs,
+# and global_connect passes over a held cell: in run T12's first final stage
+# 5,604 supply pins of the top's clock cells were left open. Nothing is
+# repaired from here on, so the holds are released first.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+  }
+}
 global_connect
 check_supplies
 
