@@ -393,6 +393,19 @@ setup and risk hold. These are the partial port register to each bank's scatter 
 port register to each bank's load port and the request port register to the issue logic. Hold
 buffers are expected on the shortest of these, and the flow's hold repair inserts them.
 
+The top's register tree as the flow builds it (``flow/cts_top.tcl``) differs from this plan in
+its structure, not its aims. The sinks on the ``clk_core`` net (registers, and copies of the
+clock gates of at most 16 registers each) are split by place into groups of at most 256, each
+within one band: the north band over the row of partitions, the south band below it, or the
+rows between (west of the row and in its channels). Each group gets a tap buffer at its centre,
+fed from the west pin by a repeated trunk that keeps out of the partitions, the tree builder
+makes a tree below each tap, and the taps and then the leaves are tuned to one arrival by delay
+buffers. The partitions' clock pins hang on a branch of their own, and delay buffers go into
+that branch or ahead of the register tree until the partitions' registers, counted with their
+insertion from the partition's view, meet the top's. A tap whose sinks lay in both bands was copied by the
+tree builder, and the copy clocked port registers straight from the tap; grouping within one
+band removed the copies. The runs that measured the tree are in ``runs/``.
+
 Clock gates
 ~~~~~~~~~~~
 
