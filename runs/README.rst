@@ -70,14 +70,25 @@ T10    2bb2d60   gs_engine   clock tree     -156.7    -25,409    -7.7  --       
 T10    2bb2d60   gs_engine   global route   -141.3    -27,641    -37   0         --     worse than T9
 T11    --        gs_engine   clock tree,    -213.2    -71,639    -315  --        --     trial: taps fixed
                              before repair                                                during the tree
+T12    dc213bf   gs_engine   clock tree     -149.1    -15,650    -7.2  --        --     taps by band, no
+                                                                                          copied tap
+T12    dc213bf   gs_engine   global route   -148.8    -25,570    -17   0         --     scan_out, drain
+                                                                                          enables worst
+T12    370a1b5   gs_engine   detailed       --        --         --    --        26     twelve passes, 127.7
+                             route                                                        min on 14 threads
+T12    9f32f1a   gs_engine   final          -151.6    -19,111    -25   --        --     extracted; GDS;
+                                                                                          46,580 cells
+T12    9f32f1a   gs_engine   sign-off       -121.6    -27,760    -20   --        11     21 checks pass;
+                                                                                          DRC on 250 of 1,250
+                                                                                          windows
 =====  ========  ==========  =============  ========  =========  ====  ========  =====  ======================
 
 P3 and T3 were run stage by stage with the flow's scripts at the commit given, the top's clock
 tree and routes from the partition's clock-tree views; their detailed routes were stopped. P4 and
 T4 were run by ``make`` at the commit given (the partition's sign-off row is the sign-off
 command's run on P4's final layout, with its DRC marker count). T4's detailed route was stopped.
-P6, T9 and T10 were run by ``make`` at the commit given, with the default of eight threads
-(twelve for T9's detailed route); T11 is a trial by hand with a changed clock stage script
+P6, T9, T10 and T12 were run by ``make`` at the commit given, with the default of eight threads
+(twelve for T9's detailed route, fourteen for T12's); T11 is a trial by hand with a changed clock stage script
 that was not committed (``runs/top_pins_and_route.rst``). P5 to P6a and T5 to T8 were run by ``make`` at the commit given, except the clock stages of T7
 and T8, which were run by hand with the committed script and taken as the stage's result
 (``runs/taps_and_eco.rst`` says how, and why T7's came from a stopped try). T6 (no commit) ran with a
@@ -101,5 +112,9 @@ Records:
   cells (T9) through global route, with its detailed route, and the copied tap buffers (T10,
   T11).
 
-Pictures: ``gs_bank_place.png`` and ``gs_engine_place.png`` are the globally routed databases
+* ``top_bands_and_signoff.rst``: the top's taps grouped by band, its bounded detailed route,
+  first GDS and whole sign-off run, flat timing and targets (T12).
+
+Pictures: ``gs_engine_route.png`` is T12's final top (``final.def``, with the partition's
+abstract), drawn by the same script. ``gs_bank_place.png`` and ``gs_engine_place.png`` are the globally routed databases
 of runs P3 and T3, drawn by ``scripts/layout_picture.py``. ``gs_bank_route.png`` is P5's final partition.

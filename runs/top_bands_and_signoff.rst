@@ -183,3 +183,61 @@ clock stage balances its tree to the partition's insertion from the views of the
 clock stage (299.0 ps), not from its final views; this path has not been traced further, and it
 stands open. In shift the configuration crossing's request misses hold
 by up to 412.9 ps, as in sign-off.
+
+Hand-off views
+--------------
+
+``make top-abstract`` (7.6 minutes, one session a corner) and then ``make handoff`` wrote both
+levels' GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF and SDC to ``build/handoff``: the
+partition's from P6, the top's from T12.
+
+The top's whole sign-off run
+----------------------------
+
+``make signoff-top SIGNOFF_JOBS=12`` on T12's final layout, with the partition's P6 views; the
+run took about 88 minutes, DRC finishing last at 5,035 s, and ``signoff/pending``
+then still held one row for the whole top, which matches no check:
+
+.. code-block:: text
+
+   FAIL  structure    6 of 7 items passed, 166 s
+           fail unread_input: 1 unread inputs not listed under [[allow]] what = "unread_input": scan_mode
+   FAIL  electrical   7 of 13 items passed, 626 s
+           fail slew/func/SS: 381 pins over; worst _32350_/Y 0.4691 ns (at most 0.32), ...
+   FAIL  slack        33 of 42 items passed, 632 s
+           fail setup/func/SS: -0.12157 ns (at least 0), dma_dr_ready to u_dma.u_drain.g_entry[1].u_clock_gate.u_icg_leaf14/ENA; 948 of 19117 endpoints miss, by 27.76 ns in all
+           fail output_setup/func/SS: -0.13783 ns (at least 0), u_bank3/scan_out[0] to scan_out[32]; 17 of 650 endpoints miss, by 0.6676 ns in all
+           fail hold/func/FF: -0.019774 ns (at least 0), arr_part_index[31] to sc_a_valid[0]$_SDFF_PP0_/D; 270 of 19116 endpoints miss, by 1.789 ns in all
+           fail hold/shift/SS: -0.41286 ns (at least 0), u_config_crossing.request$_SDFFE_PP0P_/QN to u_config_crossing.u_request_sync.first_stage$_SDFF_PP0_/D; 24 of 19117 endpoints miss, by 7.308 ns in all
+   FAIL  lvs          6 of 7 items passed, 2013 s
+           fail shorts: 3 shorts: VDD to net7677 to sc_b_data[631], VSS to bank_idle[0] to bank_idle[2] to dr_data[220], net7664 to sc_b_data[21]
+   PASS  ir           2 of 2 items passed, 2061 s
+   FAIL  clocks       14 of 16 items passed, 3482 s
+           fail slew/func/TT: 105.89 ps (at most 60), ld_data[67]$_DFFE_PP_/CLK; 11 of 7763 pins over
+   FAIL  routing      4 of 10 items passed, 3622 s
+   FAIL  drc          3 of 6 items passed, 5035 s
+           fail rule/M3.S.6: 1 ...; fail rule/M5.AUX.3: 8 ...; fail rule/M5.S.1: 2 ...
+           note: the deck ran on 250 of the die's 1250 windows; --seed draws others
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail gs_bank: no run of its own has judged this GDS; see 'signoff help levels'
+   ERROR record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL gs_engine (not signed off): 21 passed; failed: structure, routing, drc, lvs, slack, clocks, electrical, levels, record; not applicable: frozen, antenna, rebuilt, faults
+
+The 21 checks that pass include lock, size, design, placement, the RTL bench (16 items),
+coverage, grid, equivalence, crossings, parasitics, corners, macros, power, the gate-level
+bench (24 items), mutants (26 of 30 and 19 of 20 killed, as before), IR drop, exceptions,
+constrained, SDC, RTL and goals. ``signoff/pending`` now has a row for each failed check with
+its figure; the run was not made with ``--record``. What each miss needs next:
+
+* routing, DRC and LVS: the partition port wires and the supply shapes on M5 at the partitions'
+  north and south edges; the top's grid or the pin access there is to change, since two routes
+  of the same placement (T9, T12) left the same 26.
+* slack: a register stage for ``dma_dr_ready`` ahead of the drain buffer's gate enables or
+  those gates kept whole next to the pin, and a register stage at the array's partial inputs
+  (``arr_part_index``, ``arr_part_mask``, ``arr_part_data``), both RTL changes; the ``scan_out``
+  ports' functional budget against chain ends 300 um away; the configuration crossing's hold
+  in shift.
+* electrical and clocks: a repair of edges after the detailed route, as the partition's ECO
+  stage does; the top has none yet.
+* structure: ``scan_mode`` is declared and read by nothing.
+* levels: a passing run of the partition on the GDS that the top reads.

@@ -9,18 +9,20 @@ crossbars and the tile assembler, and five SRAM macros. Four instances of the ha
 partition `gs_bank` (`u_bank0` to `u_bank3`) each hold one feature bank with its
 write-combining buffer, scatter-add and nine SRAM macros, 41 macros in all.
 
-![Placed top of run T3: hash and rulebook macros on the west, the four partitions in a row, the top's logic in the north and south bands](runs/gs_engine_place.png)
+![Routed top of run T12: hash and rulebook macros on the west, the four partitions in a row, the top's logic and routes (dark) in the north and south bands](runs/gs_engine_route.png)
 
 ![Routed partition of run P5: accumulator columns west and east, the input-row memory below the north edge](runs/gs_bank_route.png)
 
-The engine is **not signed off**. The partition has been routed to GDS and run through whole
-sign-off runs in both modes: on P6, its scripted ECO round on the routed database
-(`runs/top_pins_and_route.rst`), 23 checks pass, among them routing, the gate-level bench, DRC,
-LVS, power and IR drop, and slack (-12.5 ps setup, -0.3 ps hold), clocks and electrical stay
-open. The top has a register clock tree of its own on taps (`flow/cts_top.tcl`) and, since run
-T9, pins placed again over their cells; T9's global route has no overflow and WNS -126.4 ps,
-and its detailed route was stopped at 26 violations after 20 passes, so the top has no GDS and
-no sign-off run yet. The RTL is frozen (below), and `signoff/pending` lists what is open.
+The engine is **not signed off**. Both levels have a GDS and a whole sign-off run in both
+modes. The partition (run P6, its scripted ECO round on the routed database,
+`runs/top_pins_and_route.rst`) passes 23 checks, among them routing, the gate-level bench, DRC,
+LVS, power and IR drop; slack (-12.5 ps setup, -0.3 ps hold), clocks and electrical stay open.
+The top (run T12, `runs/top_bands_and_signoff.rst`) has its register tree on taps drawn within
+one band (`flow/cts_top.tcl`), no overflow at global route, and a detailed route bounded to
+twelve passes that leaves 26 violations at the partitions' edges; its whole sign-off run passes 21 checks, among them the RTL and gate-level benches, coverage, mutants, equivalence, crossings, power and IR drop, and fails structure (`scan_mode` unread), routing, DRC and LVS (the router's violations), slack, clocks, electrical, levels (the partition has no passing run) and record. Flat
+timing across both levels, the scan shift through every chain of both final netlists and the
+targets that sign-off does not measure have run on these layouts. The RTL is frozen (below), and
+`signoff/pending` lists what is open.
 
 ## Targets and measured results
 
@@ -32,17 +34,17 @@ no sign-off run yet. The RTL is frozen (below), and `signoff/pending` lists what
 | coverage | 90% of lines and branches | 100% and 98.9% (partition), 99.3% and 98.3% (top) | sign-off coverage check, commit 5838bd5 RTL |
 | mutants | 85% of 30 and 70% of 20 | 27/30 and 18/20 (partition), 26/30 and 19/20 (top) | sign-off mutants check, commit 5838bd5 |
 | partition cells | about 21,000 (42,000 planned in sign-off) | 20,771 after synthesis, 22,481 placed, 25,249 after the ECO | runs P4, P6 |
-| top cells, own logic | about 18,000 (36,000 planned in sign-off) | 35,095 after synthesis, 45,654 after the tree, 47,108 at global route | run T9 |
-| core clock, setup at SS | 889 ps, WNS not negative | partition -12.5 ps (P6); top -126.4 ps at global route (array index inputs) | sign-off slack check on P6 (extracted); T9 (global-route parasitics); estimates |
-| hold at FF | not negative | partition -0.3 ps at SS, none at FF (P6); top -26.0 ps at global route | sign-off slack check on P6; T9 |
+| top cells, own logic | about 18,000 (36,000 planned in sign-off) | 35,095 after synthesis, 45,238 after the tree, 46,580 routed | run T12 |
+| core clock, setup at SS | 889 ps, WNS not negative | partition -12.5 ps (P6); top -121.6 ps (`dma_dr_ready` into the drain buffer's gate enables), -137.8 ps at the `scan_out` ports; flat -146.7 ps | sign-off slack check on P6 and T12 (extracted); `make flat-timing` on both; estimates |
+| hold at FF | not negative | partition -0.3 ps at SS, none at FF (P6); top -19.8 ps at FF (array index inputs), -412.9 ps in shift at SS (the configuration crossing's request) | sign-off slack check on P6 and T12 |
 | partition utilization | 54% | 53.7% at the floorplan, 59.1% routed | run P6, `scripts/measure_targets.tcl` |
 | channels between partitions | at most 12 um | 10.368 um | run T3 |
 | outline | 2:1, fixed at RTL freeze | die 492.48 x 246.24 um (121,268 um2), partitions 86.832 x 141.48 um | runs P3, T3 floorplans |
-| SLVT share | at most 28% per level | 12.3% (partition, after the ECO), 4.5% (top, at global route) | runs P6, T9 |
-| skew at port registers | within 5% of the period of the mean | partition: up to 52.5 ps from the mean at SS (13 of 966 registers over 44.45 ps; 42.5 ps at TT and 38.1 ps at FF pass); top: not measured by sign-off | sign-off clocks check on P6 |
-| routing | no overflow, no DRC | partition: 0 router violations, sign-off's routing check passes; top: no overflow at global route, detailed route stopped at 26 violations | sign-off run on P6; T9 |
-| scan chains | eight a level, at most 1,200 flops | 8 x 604-605 (partition), 8 x 969-970 (top), one lockup latch; shift check passes on all 8 and 40 stitched chains and on the partition's final netlist | runs P3, T3, P6, `scripts/scan_shift.sh` |
-| static IR drop, DRC, LVS | 3% per rail shared 1.0/2.0%; no violation | partition: sign-off's IR, DRC and LVS checks pass on P6; the project's script reads 1.20% (VDD, over its 1.0%) and 0.98% (VSS) with the default activity; top: no layout | sign-off run on P6; `make bank-targets` on P6 |
+| SLVT share | at most 28% per level | 12.3% (partition, after the ECO), 4.8% (top, routed) | runs P6, T12, `make targets` |
+| skew at port registers | within 5% of the period of the mean | partition: up to 52.5 ps from the mean at SS (13 of 966 registers over 44.45 ps; 42.5 ps at TT and 38.1 ps at FF pass); top: sign-off measures only its own registers and passes its port skew, and fails the clock edge at 11 pins (105.9 ps at TT); the project's script: 60.3 ps (SS) and 45.4 ps (FF) between the earliest and latest of the top's 1,643 core port registers, against its 60 ps | sign-off clocks check on P6 and T12; `make top-targets` on T12 |
+| routing | no overflow, no DRC | partition: 0 router violations, sign-off's routing check passes; top: no overflow at global route, 26 router violations left after twelve passes (M5 at the partitions' edges), and sign-off's routing check finds them (9 shorts) | sign-off run on P6 and T12 |
+| scan chains | eight a level, at most 1,200 flops | 8 x 604-605 (partition), 8 x 969-970 (top), one lockup latch; shift check passes on all 8 and 40 chains, stitched and in both final netlists | runs P3, T3, P6, T12, `make scan-shift-final` |
+| static IR drop, DRC, LVS | 3% per rail shared 1.0/2.0%; no violation | partition: sign-off's IR, DRC and LVS checks pass on P6; the project's script reads 1.20% (VDD, over its 1.0%) and 0.98% (VSS) with the default activity; top: sign-off's IR check passes, the project's script reads 2.23% (VDD) and 2.62% (VSS) over its 2.0%, 3.43% and 3.60% with the partition's; sign-off's DRC finds 11 markers in three rules at the same places on 250 of 1,250 windows; LVS finds the router's 3 shorts | sign-off runs on P6 and T12; `make targets` on P6 and T12 |
 
 Figures that rest on the macros' typical-only timing views are estimates. The runs are
 described in `runs/`, and `runs/clock_tree.rst` gives the clock tree and hold work.
@@ -50,12 +52,16 @@ described in `runs/`, and `runs/clock_tree.rst` gives the clock tree and hold wo
 The main open faults: the partition misses setup by 12.5 ps at its load and scatter inputs
 (P6), whose port registers are clocked about 50 ps before the register that their budget counts
 from, its port-register skew by 8 ps at SS and its clock-edge limit at 14 pins whose leaves are
-already driven by the largest buffer; at the top, the array's `arr_part_index` and
-`arr_part_mask` inputs reach the scatter lanes' bank selects through logic (-126.4 ps at global
-route, T9), the tree builder copies two tap buffers whose registers lie in both the north and
-the south band (the taps are to be grouped by band), the partitions' chain ends reach the top's `scan_out` ports across the die in the
-functional mode's 0.3556 ns budget (-110.0 ps), and the top's RTL assertions in the hash table
-and credit counter fire from random starts before reset settles.
+already driven by the largest buffer. At the top (T12): the router leaves 26 violations where
+the partition port wires meet the supply shapes on M5 at the partitions' edges (3 of them
+shorts that LVS finds); `dma_dr_ready` reaches the enables of the drain buffer's clock-gate
+copies late (-121.6 ps); the partitions' chain ends reach the `scan_out` ports across the die in
+the functional mode's 0.3556 ns budget (-137.8 ps); `arr_part_index` into the scatter lanes'
+bank selects misses hold at FF (-19.8 ps) and set up at global route in T9, which a register
+stage at the pins would cure; 381 pins exceed the 0.32 ns edge at SS with no repair after
+routing; the configuration crossing's request misses hold in shift (-412.9 ps); `scan_mode` is
+read by no logic; and the top's RTL assertions in the hash table and credit counter fire from
+random starts before reset settles.
 
 ## RTL freeze
 
