@@ -34,7 +34,9 @@ stage             output                                  what the stage does
                                                           repair on the routed parasitics and a
                                                           second route from the start
 ``route``         ``7_route.odb``                         fills the rows, routes in detail and
-                                                          repairs antennas
+                                                          repairs antennas; the top's script
+                                                          (``route_top.tcl``) stops after twelve
+                                                          passes and one antenna round
 ``final``         ``final.odb``, ``final.v``,             extracts the parasitics, times the design
                   ``final.def``, ``final.gds``,           on them, writes the netlist, DEF and SDC,
                   ``final.spef``, ``final.sdc``           and streams out the GDS through KLayout
