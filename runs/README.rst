@@ -88,7 +88,7 @@ tree and routes from the partition's clock-tree views; their detailed routes wer
 T4 were run by ``make`` at the commit given (the partition's sign-off row is the sign-off
 command's run on P4's final layout, with its DRC marker count). T4's detailed route was stopped.
 P6, T9, T10 and T12 were run by ``make`` at the commit given, with the default of eight threads
-(twelve for T9's detailed route, fourteen for T12's); T11 is a trial by hand with a changed clock stage script
+(twelve for T9's detailed route, fourteen for T12's; T12's clock stage and global route ran with the script that dc213bf then committed unchanged); T11 is a trial by hand with a changed clock stage script
 that was not committed (``runs/top_pins_and_route.rst``). P5 to P6a and T5 to T8 were run by ``make`` at the commit given, except the clock stages of T7
 and T8, which were run by hand with the committed script and taken as the stage's result
 (``runs/taps_and_eco.rst`` says how, and why T7's came from a stopped try). T6 (no commit) ran with a
