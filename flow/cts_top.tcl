@@ -185,7 +185,11 @@ proc make_clock_net {name} {
 # every branch_step um and the last at the far point. Returns the last net.
 # A buffer costs about 32 ps at SS and 150 um of M7 about 20 ps: with a
 # buffer each 60 um (run T4, first try) the branch took 300 ps to the pins.
-set branch_step 150.0
+# At 150 um, though, the wire was a larger share on the long trunks than on
+# the short ones, and wire delay hardly shrinks at FF: in T14, taps tuned to
+# one arrival at SS were 76 ps apart at FF, which left hold at the array's
+# partial inputs 45 ps short. Shorter steps keep every trunk mostly buffers.
+set branch_step 75.0
 proc repeat_to {net from to name master} {
   global branch_step
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -517,9 +521,43 @@ puts [format "FLOW %s taps tuned to %.1f ps in %d rounds with %d delay buffers" 
 set leaf_tolerance 10.0
 set leaf_percentile 0.8
 set leaf_buffer BUFx4_ASAP7_75t_L
+
+# Leaves that capture arr_tile_ready are set later than the rest
+# Its budget leaves 311 ps inside, and the 5% derate takes about 54 ps of
+# that from the 540 ps insertion at SS, since the input delay counts from a
+# reference register's late edge against the capture's early edge and no
+# common path is credited. The 310 tile port registers are set 30 ps after
+# the other leaves, inside the 44.45 ps that a port register may stand from
+# the mean.
+set late_leaf_offset 30.0
+set late_leaf_registers [dict create]
+set pending [list [[$block findBTerm arr_tile_ready] getNet]]
+set seen [dict create]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach sink [$net getITerms] {
+    if {![$sink isInputSignal]} continue
+    set inst [$sink getInst]
+    set master [$inst getMaster]
+    if {[string match *DF* [$master getName]]} {
+      dict set late_leaf_registers [$inst getName] 1
+      continue
+    }
+    if {[$master isBlock] || [string match ICG* [$master getName]] || [dict exists $seen [$inst getName]]} continue
+    dict set seen [$inst getName] 1
+    foreach term [$inst getITerms] {
+      if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+        lappend pending [$term getNet]
+      }
+    }
+  }
+}
+puts "FLOW $level [dict size $late_leaf_registers] registers capture arr_tile_ready"
 proc leaf_means {clock} {
   lassign [::clock_arrival::measure $clock] name pins means
   set leaves [dict create]
+  set late [dict create]
   dict for {pin corners} $pins {
     set iterm [sta::sta_to_db_pin $pin]
     if {$iterm eq "NULL" || $iterm eq ""} continue
@@ -536,10 +574,17 @@ proc leaf_means {clock} {
     }
     if {$branch} continue
     dict lappend leaves [$net getName] [sta::time_sta_ui [dict get $corners SS]]
+    if {[dict exists $::late_leaf_registers [[$iterm getInst] getName]]} {
+      dict incr late [$net getName]
+    }
   }
   set found {}
   dict for {net times} $leaves {
-    lappend found [list $net [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [llength $times]]
+    set offset 0.0
+    if {[dict exists $late $net] && 2 * [dict get $late $net] >= [llength $times]} {
+      set offset $::late_leaf_offset
+    }
+    lappend found [list $net [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [llength $times] $offset]
   }
   return $found
 }
@@ -569,9 +614,13 @@ for {set round 0} {$round < 8} {incr round} {
   puts [format "FLOW %s leaves round %d: %d leaves, means %.1f to %.1f ps, target %.1f ps" $level $round \
     [llength $found] [lindex $found 0 1] [lindex $found end 1] $leaf_target]
   set added 0
+  set late_count 0
   foreach entry $found {
-    lassign $entry net_name mean
-    if {$leaf_target - $mean <= $leaf_tolerance || $net_name in $leaf_stuck} continue
+    lassign $entry net_name mean count offset
+    if {$offset > 0} {
+      incr late_count
+    }
+    if {$leaf_target + $offset - $mean <= $leaf_tolerance || $net_name in $leaf_stuck} continue
     if {[dict exists $leaf_previous $net_name] && $mean - [dict get $leaf_previous $net_name] < 5.0} {
       lappend leaf_stuck $net_name
       continue
@@ -601,7 +650,7 @@ for {set round 0} {$round < 8} {incr round} {
   if {!$added} break
 }
 detailed_placement
-puts "FLOW $level leaves balanced in $round rounds with $leaf_delays delay buffers; [llength $leaf_stuck] leaves did not move"
+puts "FLOW $level leaves balanced in $round rounds with $leaf_delays delay buffers, $late_count set $late_leaf_offset ps later; [llength $leaf_stuck] leaves did not move"
 
 # Leaves of the tree below a clock net
 # Walks down through the tree's buffers (the tree builder's dummy loads aside)
