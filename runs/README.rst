@@ -96,6 +96,11 @@ P7a    --        gs_bank     sign-off       -10.7     --         -21   --       
                                                                                           committed; hold
                                                                                           worse; 0 router
                                                                                           violations
+T16    a74d4a8   gs_engine   placement      0.0       0.0        --    --        --     RTL of c937b7f
+T16    a74d4a8   gs_engine   clock tree     -37.7     -5,378     -25   --        --     75 um trunk steps,
+                                                                                          tile leaves later
+T16    a74d4a8   gs_engine   global route   -80.4     -17,287    -15   0         --     arr_part_valid
+                                                                                          worst
 =====  ========  ==========  =============  ========  =========  ====  ========  =====  ======================
 
 P3 and T3 were run stage by stage with the flow's scripts at the commit given, the top's clock
@@ -118,7 +123,9 @@ the RTL of 088349a, and its constraints were those of 0fc2a16 (``scan_out`` with
 budget; 502092d later set 10%). T15 was run by ``make top-cts`` from synthesis at c937b7f in a
 folder of its own (``TOP_DIR``); its legal placement and clock stage read the constraints of
 502092d. T13a is a clock stage by hand, and P7a an ECO round by hand with
-a script that was not committed (``runs/top_memory_clocks.rst``).
+a script that was not committed (``runs/top_memory_clocks.rst``). T16 was run by ``make`` from
+synthesis in ``build/gs_engine`` on eight threads (fourteen for its detailed route), with the
+scripts of a74d4a8 and the partition's P6 views.
 
 Records:
 
@@ -140,6 +147,8 @@ Records:
 * ``top_memory_clocks.rst``: the hold cells behind T12's setup misses, the memories' clock
   buffers, the RTL changes after T12, runs T13 to T15 through the clock stage or global route,
   and a trial second ECO round on the partition (P7a).
+* ``top_trunks.rst``: what T15's tile port path really showed (the derate, not the tree),
+  and T16, the top with every RTL change after T12, from synthesis to sign-off.
 
 Pictures: ``gs_engine_t14_grt.png`` is T14's top after global route, and ``gs_engine_route.png`` is T12's final top (``final.def``, with the partition's
 abstract), drawn by the same script. ``gs_bank_place.png`` and ``gs_engine_place.png`` are the globally routed databases
