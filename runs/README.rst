@@ -101,6 +101,19 @@ T16    a74d4a8   gs_engine   clock tree     -37.7     -5,378     -25   --       
                                                                                           tile leaves later
 T16    a74d4a8   gs_engine   global route   -80.4     -17,287    -15   0         --     arr_part_valid
                                                                                           worst
+P6     1051ffb   gs_bank     ECO            -13.7     -174       0.0   --        0      built again from
+                                                                                          the committed files
+P6     1051ffb   gs_bank     sign-off       -12.5     -158       -0.3  --        --     24 checks pass;
+                                                                                          gatesim fails
+T17    1051ffb   gs_engine   placement      0.0       0.0        --    --        --     partition's clock-
+                                                                                          stage views
+T17    1051ffb   gs_engine   clock tree     -48.3     -12,096    -20   --        --
+T17    1051ffb   gs_engine   global route   -49.9     -13,443    -57   0         --     hold repair stopped
+T17    1051ffb   gs_engine   detailed       --        --         --    --        2      70.9 min on 14
+                             route                                                        threads
+T17    1051ffb   gs_engine   final          -18.1     -1,091     -109  --        --     extracted; GDS
+T17    1051ffb   gs_engine   sign-off       -303.3    --         -79   --        0      21 checks pass;
+                                                                                          shift reset path
 =====  ========  ==========  =============  ========  =========  ====  ========  =====  ======================
 
 P3 and T3 were run stage by stage with the flow's scripts at the commit given, the top's clock
@@ -125,7 +138,12 @@ folder of its own (``TOP_DIR``); its legal placement and clock stage read the co
 502092d. T13a is a clock stage by hand, and P7a an ECO round by hand with
 a script that was not committed (``runs/top_memory_clocks.rst``). T16 was run by ``make`` from
 synthesis in ``build/gs_engine`` on eight threads (fourteen for its detailed route), with the
-scripts of a74d4a8 and the partition's P6 views.
+scripts of a74d4a8 and the partition's P6 views; its build folder was lost before its detailed
+route ended. P6 was then built again by ``make`` from the committed files of 1051ffb, with the
+same figures, and T17 run by ``make TOP_BANK_VIEWS=early`` from synthesis to its final stage,
+at the same commit, with the partition's clock-stage views (``runs/rebuild_t17.rst``). T17's
+sign-off row gives the worst setup of both modes (the shift mode's reset path; -55.4 ps in
+the functional mode) and its hold at SS.
 
 Records:
 
@@ -147,9 +165,13 @@ Records:
 * ``top_memory_clocks.rst``: the hold cells behind T12's setup misses, the memories' clock
   buffers, the RTL changes after T12, runs T13 to T15 through the clock stage or global route,
   and a trial second ECO round on the partition (P7a).
+* ``rebuild_t17.rst``: P6 built again from the committed files, and T17, the top with every
+  RTL change after T12, to GDS and a whole sign-off run; the hold window at the array's
+  partial inputs and the taps that disagree once routed.
 * ``top_trunks.rst``: what T15's tile port path really showed (the derate, not the tree),
   and T16, the top with every RTL change after T12, from synthesis to sign-off.
 
-Pictures: ``gs_engine_t14_grt.png`` is T14's top after global route, and ``gs_engine_route.png`` is T12's final top (``final.def``, with the partition's
+Pictures: ``gs_engine_t17_route.png`` is T17's final top (``final.def``, with the partition's
+abstract). ``gs_engine_t14_grt.png`` is T14's top after global route, and ``gs_engine_route.png`` is T12's final top (``final.def``, with the partition's
 abstract), drawn by the same script. ``gs_bank_place.png`` and ``gs_engine_place.png`` are the globally routed databases
 of runs P3 and T3, drawn by ``scripts/layout_picture.py``. ``gs_bank_route.png`` is P5's final partition.

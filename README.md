@@ -9,7 +9,7 @@ crossbars and the tile assembler, and five SRAM macros. Four instances of the ha
 partition `gs_bank` (`u_bank0` to `u_bank3`) each hold one feature bank with its
 write-combining buffer, scatter-add and nine SRAM macros, 41 macros in all.
 
-![Routed top of run T12: hash and rulebook macros on the west, the four partitions in a row, the top's logic and routes (dark) in the north and south bands](runs/gs_engine_route.png)
+![Routed top of run T17: hash and rulebook macros on the west, the four partitions in a row, the top's logic and routes (dark) in the north and south bands](runs/gs_engine_t17_route.png)
 
 ![Routed partition of run P5: accumulator columns west and east, the input-row memory below the north edge](runs/gs_bank_route.png)
 
@@ -17,11 +17,17 @@ The engine is **not signed off**. Both levels have a GDS and a whole sign-off ru
 modes. The partition (run P6, its scripted ECO round on the routed database,
 `runs/top_pins_and_route.rst`) passes 23 checks, among them routing, the gate-level bench, DRC,
 LVS, power and IR drop; slack (-12.5 ps setup, -0.3 ps hold), clocks and electrical stay open.
-The top (run T12, `runs/top_bands_and_signoff.rst`) has its register tree on taps drawn within
-one band (`flow/cts_top.tcl`), no overflow at global route, and a detailed route bounded to
-twelve passes that leaves 26 violations at the partitions' edges; its whole sign-off run passes 21 checks, among them the RTL and gate-level benches, coverage, mutants, equivalence, crossings, power and IR drop, and fails structure (`scan_mode` unread), routing, DRC and LVS (the router's violations), slack, clocks, electrical, levels (the partition has no passing run) and record. Flat
-timing across both levels, the scan shift through every chain of both final netlists and the
-targets that sign-off does not measure have run on these layouts. The RTL is frozen (below), and
+The top's last whole sign-off run is T17's (`runs/rebuild_t17.rst`), the first on the RTL
+changed after T12. T17 was placed and given its tree from the partition's clock-stage views.
+Its detailed route leaves 2 M4 spacing violations at the rulebook builder's memories. The run
+passes 21 checks, among them DRC, LVS, structure, the RTL and gate-level benches, coverage,
+mutants, equivalence, crossings, power and IR drop. Slack, clocks, electrical, routing and
+levels stay open: setup -55.4 ps in the functional mode, -303.3 ps on the shift mode's reset
+path, and hold -79.1 ps at SS at the array's inputs. The partition, built again from the
+committed files, gives P6's figures, but its sign-off run there fails gatesim (below). Flat
+timing across both levels and the scan shift through every chain of both final netlists have
+run on T12 and P6, not yet on T17; the targets that sign-off does not measure have run on P6
+and T17. The RTL is frozen (below), and
 `signoff/pending` lists what is open.
 
 ## Targets and measured results
@@ -49,23 +55,32 @@ targets that sign-off does not measure have run on these layouts. The RTL is fro
 Figures that rest on the macros' typical-only timing views are estimates. The runs are
 described in `runs/`, and `runs/clock_tree.rst` gives the clock tree and hold work.
 
-The main open faults: the partition misses setup by 12.5 ps at its load and scatter inputs
-(P6), whose port registers are clocked about 50 ps before the register that their budget counts
-from, its port-register skew by 8 ps at SS and its clock-edge limit at 14 pins whose leaves are
-already driven by the largest buffer. A trial second ECO round (P7a) improved skew, edges and
-setup and made hold worse, and was not taken. The top's last whole sign-off run is T12's; the
-changes made since for its misses have been run only to global route (T14), where no overflow
-is left and setup misses by 103.3 ps from `arr_tile_ready` into the tile port register's
-enables, and hold at FF by 45.2 ps at the array's partial inputs. In T15's clock stage the tile
-port registers are clocked 79 ps before the register that their budget counts from, which is
-most of the setup miss. T12's other misses were: 26
-router violations where the partition port wires met the top's M5 straps at the partitions'
-edges (the straps now stop 1 um short, not yet routed), `dma_dr_ready` into the drain buffer's
-gate enables (-121.6 ps, gone from T14's worst paths after the RTL change), the `scan_out`
-ports in the functional budget (-137.8 ps, budget now 10% of the period), 381 pins over the
-0.32 ns edge (the clock stage now repairs with a 30% margin), the configuration crossing in
-shift (-412.9 ps, now excepted with its reason), and `scan_mode` read by no logic (now the reset
-synchronizers' bypass). The top's RTL assertions in the hash table and credit counter fire from
+The main open faults:
+
+- Partition (P6): setup misses by 12.5 ps at its load and scatter inputs, whose port registers
+  are clocked about 50 ps before the register that their budget counts from. Port-register
+  skew is 8 ps over at SS, and the clock-edge limit fails at 14 pins whose leaves are already
+  driven by the largest buffer. A trial second ECO round (P7a) improved skew, edges and setup
+  but made hold worse, and was not taken.
+- Partition gatesim: its sign-off run in the rebuild fails all 24 gatesim items. With the
+  partition's netlists inside the top's current RTL, started from random register values, the
+  top's `part_ready`, `tile_valid`, `rq_valid` and `dr_valid` are active at core cycle 1 of
+  the core reset. The cause is not traced. P6's own run passed gatesim, before the top's RTL
+  changes after T12.
+- Top, T17 hold: -79.1 ps at SS and -67.9 ps at FF at the array's partial and index inputs.
+  The tap tuning sets every tap to one SS arrival on the placement's estimate. Once routed,
+  the tap above the input budget's reference register reaches its output at 445.8 ps and the
+  tap above the scatter lanes' selects at 610.0 ps. Hold buffers cannot close this: a trial
+  with 835 of them took setup to -86.8 ps. The taps need tuning at both corners and again on
+  the routed parasitics.
+- Top, T17 setup: -55.4 ps from `arr_tile_ready`.
+- Top, shift mode: -303.3 ps from `rst_core_n` around the reset synchronizers to
+  `u_bank3`'s reset register. Only the shift mode times this path.
+- Top, electrical: 197 pins over the 0.32 ns edge at SS.
+- Top, port skew: the project's script reads 106.3 ps at SS between the earliest and latest
+  port registers.
+
+The top's RTL assertions in the hash table and credit counter fire from
 random starts before reset settles.
 
 ## RTL freeze
