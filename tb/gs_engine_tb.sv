@@ -15,8 +15,8 @@ module gs_engine_tb;
   real period_ns = 0.889;
   logic clk_core = 0;
   logic clk_ring = 0;
-  logic rst_core_n = 0;
-  logic rst_ring_n = 0;
+  logic rst_core_n = 1;
+  logic rst_ring_n = 1;
 
   // engine ports
   logic          scan_en = 0;
@@ -387,6 +387,12 @@ module gs_engine_tb;
     // reset takes a few cycles through the synchronisers, so the assertions
     // are off until the reset has been held for ten cycles.
     $assertoff;
+    // Assert the resets by an edge before the first clock edge
+    // The synchronizers clear asynchronously, as they do in silicon with the
+    // pins low while the supply ramps. Held low from time zero, the pins gave
+    // a two-state simulator no edge, and the synchronizers kept their random
+    // start values up to the first clock edge.
+    #0.05;
     rst_core_n = 0;
     rst_ring_n = 0;
     wait_core(10);
