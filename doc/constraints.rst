@@ -155,8 +155,14 @@ There are no clock groups and no false paths that remove a setup check.
    * - ``set_false_path -hold`` from ``clk_core`` to ``clk_ring``
      - As above.
    * - ``set_max_delay 889 -ignore_clock_latency`` from ``rst_core_n`` and ``rst_ring_n``
+       (``func``)
      - Each reset input reaches only reset synchronizers, one in each domain, which take its
        release on two edges of their own clock. One core period bounds the wire.
+   * - ``set_max_delay 5000 -ignore_clock_latency`` from ``rst_core_n`` and ``rst_ring_n``
+       (``shift``)
+     - With ``scan_mode`` high the synchronizers are bypassed and the pins reach the reset
+       registers of every unit. The tester drives them on its own 5 ns cycle and holds them
+       inactive through the shift, so one tester period bounds the wire.
    * - ``set_false_path -hold`` from ``rst_core_n`` and ``rst_ring_n``
      - An asynchronous input has no hold relation to either clock.
 

@@ -107,11 +107,13 @@ foreach net $clock_nets {
 }
 # The test controls are freed for this repair as in placement: each gate copy
 # adds a test-enable pin to scan_en, and held constant (run P4) it was left
-# unrepaired, with a 1.36 ns edge at 231 gate pins.
+# unrepaired, with a 1.36 ns edge at 231 gate pins. The margin is for the
+# routed wires: no later repair reaches these nets, and in T17 the tile
+# assembler's gate copies ended with 0.41 to 0.44 ns at their test enables.
 set test_controls [get_ports -quiet {scan_en scan_mode}]
 unset_case_analysis $test_controls
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 30 -cap_margin 20
 set_case_analysis 0 $test_controls
 foreach net $clock_nets {
   $net setDoNotTouch 0
@@ -439,11 +441,11 @@ foreach clock [all_clocks] {
     }
   }
 }
-proc tap_means {clock taps tap_registers} {
+proc tap_means {clock taps tap_registers {corner SS}} {
   lassign [::clock_arrival::measure $clock] name pins means
   set by_inst [dict create]
   dict for {pin corners} $pins {
-    dict set by_inst [[[sta::sta_to_db_pin $pin] getInst] getName] [dict get $corners SS]
+    dict set by_inst [[[sta::sta_to_db_pin $pin] getInst] getName] [dict get $corners $corner]
   }
   set found [dict create]
   foreach tap $taps {
@@ -792,10 +794,11 @@ puts "FLOW $level gave $hung_leaves memory clock pins a buffer each beside a lea
 # pins are due at that mean less the partition's own insertion, which is the
 # mid-point of the clock tree paths in its slow view. Delay buffers go in the
 # branch when the pins are early, and ahead of the register tree when late.
-proc partition_insertion {pin_name} {
+proc partition_insertion {pin_name {corner SS}} {
   global block_libs
   set found {}
   foreach lib $block_libs {
+    set lib [string map [list _SS.lib _${corner}.lib] $lib]
     set handle [open $lib]
     set text [read $handle]
     close $handle
@@ -925,12 +928,131 @@ if {[llength $partition_clock_pins]} {
   detailed_placement
 }
 
+# Tune the taps and the partition branch again on the global route
+# The tuning above sets one arrival at SS on the placement's estimate of M7
+# wires. Routed (run T17), the long trunks took lower layers, and buffers lose
+# about half their delay at FF while wires do not: clktap20, a short trunk and
+# nine delay buffers, reached its registers at 445.8 ps at SS and clktap9, a
+# long trunk of five repeaters, at 610.0 ps, and hold at the array's inputs
+# missed by 79.1 ps. Here the top is routed globally, and in each round a tap
+# that is early at both corners gets another delay buffer. The targets are the
+# latest tap's mean at each corner at the start.
+set retune_tolerance {SS 12.0 FF 6.0}
+lassign $layers($level,signal) signal_bottom signal_top
+set_global_routing_layer_adjustment $signal_bottom-$signal_top $routing_adjustment
+read_constraints_after_tree
+global_route -allow_congestion -congestion_iterations $route_iterations
+set retune_targets [dict create]
+set retune_delays 0
+for {set round 0} {$round < 8} {incr round} {
+  estimate_parasitics -global_routing
+  set means [dict create]
+  foreach corner {SS FF} {
+    dict set means $corner [tap_means $tap_clock_name $taps $tap_registers $corner]
+    if {![dict exists $retune_targets $corner]} {
+      dict set retune_targets $corner \
+        [tcl::mathfunc::max {*}[lmap entry [dict values [dict get $means $corner]] {lindex $entry 0}]]
+    }
+  }
+  set line {}
+  set early {}
+  dict for {name entry} [dict get $means SS] {
+    set fast [lindex [dict get $means FF $name] 0]
+    lappend line [format "%s=%.0f/%.0f" $name [lindex $entry 0] $fast]
+    set late_enough 0
+    foreach corner {SS FF} {
+      set mean [lindex [dict get $means $corner $name] 0]
+      if {[dict get $retune_targets $corner] - $mean <= [dict get $retune_tolerance $corner]} {
+        set late_enough 1
+      }
+    }
+    if {!$late_enough} {
+      lappend early $name
+    }
+  }
+  puts "FLOW $level taps on the global route, round $round (SS/FF ps): [join $line { }]"
+  if {![llength $early]} break
+  global_route -start_incremental
+  foreach name $early {
+    set tap [$block findInst $name]
+    set input [$tap findITerm A]
+    set feed [$input getNet]
+    lassign [$tap getLocation] x y
+    set delay [make_buffer ${name}_g$round $cts_root_buffer $x $y]
+    set net [make_clock_net ${name}_g${round}_net]
+    $input disconnect
+    [$delay findITerm A] connect $feed
+    [$delay findITerm Y] connect $net
+    $input connect $net
+    incr retune_delays
+  }
+  detailed_placement
+  global_route -end_incremental -allow_congestion -congestion_iterations $route_iterations
+}
+puts [format "FLOW %s taps retuned to %.1f ps at SS and %.1f ps at FF with %d delay buffers" $level \
+  [dict get $retune_targets SS] [dict get $retune_targets FF] $retune_delays]
+
+# Partitions against the registers, at both corners
+if {[llength $partition_clock_pins]} {
+  set insertions [dict create]
+  foreach corner {SS FF} {
+    dict set insertions $corner [partition_insertion [[[lindex $pins 0 0] getMTerm] getName] $corner]
+  }
+  for {set round 0} {$round < 8} {incr round} {
+    estimate_parasitics -global_routing
+    set gaps [dict create]
+    foreach corner {SS FF} {
+      set registers [mean_clock_arrival $clock_name $corner]
+      set sum 0.0
+      foreach entry $pins {
+        set inst [[lindex $entry 0] getInst]
+        set sum [expr {$sum + [pin_arrival [$inst getName]/[[[lindex $entry 0] getMTerm] getName] $corner]}]
+      }
+      set partitions [expr {$sum / [llength $pins] + [dict get $insertions $corner]}]
+      dict set gaps $corner [expr {$registers - $partitions}]
+      puts [format "FLOW %s partition branch on the global route, %s: registers %.1f ps, partition registers %.1f ps, gap %.1f ps" \
+        $level $corner $registers $partitions [dict get $gaps $corner]]
+    }
+    set direction 0
+    if {[dict get $gaps SS] > [dict get $retune_tolerance SS] && [dict get $gaps FF] > [dict get $retune_tolerance FF]} {
+      set direction 1
+    } elseif {[dict get $gaps SS] < -[dict get $retune_tolerance SS] && [dict get $gaps FF] < -[dict get $retune_tolerance FF]} {
+      set direction -1
+    }
+    if {!$direction} break
+    global_route -start_incremental
+    if {$direction > 0} {
+      set delay [make_buffer pclk_gdelay$round $branch_buffer $port_x $port_y]
+      set net [make_clock_net pclk_gdelay${round}_net]
+      foreach iterm [$root_net getITerms] {
+        if {[$iterm isInputSignal]} { $iterm disconnect; $iterm connect $net }
+      }
+      [$delay findITerm A] connect $root_net
+      [$delay findITerm Y] connect $net
+      set root_net $net
+    } else {
+      set delay [make_buffer rclk_gdelay$round $branch_buffer $port_x $port_y]
+      set net [make_clock_net rclk_gdelay${round}_net]
+      foreach iterm [$port_net getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getInst] ne $root} { $iterm disconnect; $iterm connect $net }
+      }
+      [$delay findITerm A] connect $port_net
+      [$delay findITerm Y] connect $net
+    }
+    detailed_placement
+    global_route -end_incremental -allow_congestion -congestion_iterations $route_iterations
+  }
+}
+
 # Count from the built tree
 # The tree's long wires were broken before the taps and the partition branch
 # were tuned: broken after (run T5), they added 130 ps to the registers and
-# left the partitions that much early.
+# left the partitions that much early. The repairs below read the global
+# route too: on the placement's estimate the
+# retuned taps would stand apart by their delay buffers, and the repairs
+# would mend skew that the routed top does not have.
 read_constraints_after_tree
-estimate_parasitics -placement
+estimate_parasitics -global_routing
 report_clock_skew -digits 1 > $report_dir/5_cts_skew.txt
 report_clock_latency -digits 1 > $report_dir/5_cts_latency.txt
 report_timing_summary 5_cts_tree
@@ -958,8 +1080,12 @@ foreach net [$block getNets] {
     }
   }
 }
-estimate_parasitics -placement
 unset_case_analysis $test_controls
+# Estimate on the placement first, which clears the nets that the global
+# route's incremental rounds left marked: estimated on the route alone, the
+# repair stopped at once (EST-0104, inconsistent parasitics state).
+estimate_parasitics -placement
+estimate_parasitics -global_routing
 repair_design -slew_margin 30 -cap_margin 20
 set_case_analysis 0 $test_controls
 foreach net $held_nets {
@@ -988,8 +1114,11 @@ foreach net [dict get [clock_network] nets] {
     }
   }
 }
+global_route -start_incremental
 detailed_placement
+global_route -end_incremental -allow_congestion -congestion_iterations $route_iterations
 estimate_parasitics -placement
+estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence $repair_sequence
 free_hold_buffers
 # Hold repair may not make a setup miss worse. Allowed to (run P4), it put
@@ -997,10 +1126,12 @@ free_hold_buffers
 # partition at -70 ps; held to setup, the same tree came to -3.3 ps setup and
 # -1.3 ps hold.
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+global_route -start_incremental
 detailed_placement
 optimize_mirroring
+global_route -end_incremental -allow_congestion -congestion_iterations $route_iterations
 check_placement -verbose
-estimate_parasitics -placement
+estimate_parasitics -global_routing
 
 report_timing_summary 5_cts
 report_hold_summary 5_cts
