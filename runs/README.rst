@@ -114,6 +114,11 @@ T17    1051ffb   gs_engine   detailed       --        --         --    --       
 T17    1051ffb   gs_engine   final          -18.1     -1,091     -109  --        --     extracted; GDS
 T17    1051ffb   gs_engine   sign-off       -303.3    --         -79   --        0      21 checks pass;
                                                                                           shift reset path
+P6     4fa5af9   gs_bank     sign-off       -12.5     -158       -0.3  --        --     23 checks pass;
+                                                                                          gatesim passes
+T18    c98ad2c   gs_engine   clock tree     -82.4     -24,781    -50   --        --     taps retuned on the
+                                                                                          global route
+T18    c98ad2c   gs_engine   global route   -99.4     -27,362    -47   1         --     not routed
 =====  ========  ==========  =============  ========  =========  ====  ========  =====  ======================
 
 P3 and T3 were run stage by stage with the flow's scripts at the commit given, the top's clock
@@ -168,6 +173,8 @@ Records:
 * ``rebuild_t17.rst``: P6 built again from the committed files, and T17, the top with every
   RTL change after T12, to GDS and a whole sign-off run; the hold window at the array's
   partial inputs and the taps that disagree once routed.
+* ``top_retune.rst``: the partition's gatesim at power-on and its second rebuild, and T18,
+  whose taps are tuned again on the global route at both corners, to global route.
 * ``top_trunks.rst``: what T15's tile port path really showed (the derate, not the tree),
   and T16, the top with every RTL change after T12, from synthesis to sign-off.
 

@@ -24,7 +24,8 @@ passes 21 checks, among them DRC, LVS, structure, the RTL and gate-level benches
 mutants, equivalence, crossings, power and IR drop. Slack, clocks, electrical, routing and
 levels stay open: setup -55.4 ps in the functional mode, -303.3 ps on the shift mode's reset
 path, and hold -79.1 ps at SS at the array's inputs. The partition, built again from the
-committed files, gives P6's figures, but its sign-off run there fails gatesim (below). Flat
+committed files, gives P6's figures, and its latest whole run (with `--record`) passes gatesim
+as well, since the bench asserts the resets by an edge (`runs/top_retune.rst`). Flat
 timing across both levels and the scan shift through every chain of both final netlists have
 run on T12 and P6, not yet on T17; the targets that sign-off does not measure have run on P6
 and T17. The RTL is frozen (below), and
@@ -62,21 +63,24 @@ The main open faults:
   skew is 8 ps over at SS, and the clock-edge limit fails at 14 pins whose leaves are already
   driven by the largest buffer. A trial second ECO round (P7a) improved skew, edges and setup
   but made hold worse, and was not taken.
-- Partition gatesim: its sign-off run in the rebuild fails all 24 gatesim items. With the
-  partition's netlists inside the top's current RTL, started from random register values, the
-  top's `part_ready`, `tile_valid`, `rq_valid` and `dr_valid` are active at core cycle 1 of
-  the core reset. The cause is not traced. P6's own run passed gatesim, before the top's RTL
-  changes after T12.
 - Top, T17 hold: -79.1 ps at SS and -67.9 ps at FF at the array's partial and index inputs.
   The tap tuning sets every tap to one SS arrival on the placement's estimate. Once routed,
   the tap above the input budget's reference register reaches its output at 445.8 ps and the
   tap above the scatter lanes' selects at 610.0 ps. Hold buffers cannot close this: a trial
-  with 835 of them took setup to -86.8 ps. The taps need tuning at both corners and again on
-  the routed parasitics.
+  with 835 of them took setup to -86.8 ps. Run T18 (`runs/top_retune.rst`) tunes the taps
+  again on the global route at both corners, which brings them within 21 ps at SS and 33 ps
+  at FF. At its global route hold is -46.7 ps (TNS -9.0 ns against T17's -24.0 ns), most of
+  it the 5% derate on the 500 ps of tree that the input budget's reference register and the
+  scatter lanes' selects do not share, but setup is -99.4 ps, because the leaves are still
+  balanced on the placement's estimate and the tile port registers end up early. T18 was not
+  routed. Balancing the leaves on the global route and a shallower tree are the next steps.
 - Top, T17 setup: -55.4 ps from `arr_tile_ready`.
-- Top, shift mode: -303.3 ps from `rst_core_n` around the reset synchronizers to
-  `u_bank3`'s reset register. Only the shift mode times this path.
-- Top, electrical: 197 pins over the 0.32 ns edge at SS.
+- Top, shift mode: -303.3 ps in T17 from `rst_core_n` around the reset synchronizers to
+  `u_bank3`'s reset register, against the functional period. The shift mode now bounds the
+  reset pins by the tester's 5 ns period, which T17's path meets. No final layout has been
+  timed with the new bound yet.
+- Top, electrical: 197 pins over the 0.32 ns edge at SS in T17. T18 repairs the clock
+  gates' enables and test enables with 30% margin, not yet measured once routed.
 - Top, port skew: the project's script reads 106.3 ps at SS between the earliest and latest
   port registers.
 
