@@ -100,25 +100,15 @@ was therefore not routed.
 
 The setup miss is the tile port again. ``arr_tile_ready``'s input delay counts from
 ``u_tile.g_held[0].tile[271]``, a register behind a clock gate, whose late clock arrives at
-708.0 ps. The tile port registers (``arr_tile_data``) that capture the ready are clocked early
-at 640.8 ps, although the leaf balancing set them 30 ps after the other leaves: that balancing
-still reads the placement's estimate, and on the global route their leaves are among the
-early ones. The 296 ps from the ready pin through its select to the 325 enables then misses
-by 99.4 ps.
-
-Other changes in this run
--------------------------
-
-* The clock gates' enables and test enables are repaired with 30% slew margin and 20% load
-  margin once the gates are cloned. No later repair reaches these nets, and T17's tile
-  assembler gate copies ended with 0.41 to 0.44 ns at their test enables.
-* The shift mode bounds ``rst_core_n`` and ``rst_ring_n`` by one tester period (5 ns) instead
-  of the functional one. With ``scan_mode`` high the pins reach every unit's reset register
-  around the synchronizers, the tester drives them on its own cycle, and T17 missed the
-  functional bound by 303.3 ps at ``u_bank3``'s reset register.
-* A second detailed route of the nets at the router's last violations was drafted for the top
-  and dropped before it ran: P6's first ECO try had shown that this router, run again on a
-  routed database with some nets' wires removed, lays every net's guide again.
+708.0 ps, and the tile port register ``arr_tile_data[170]`` that captures the ready is clocked
+early at 640.8 ps. Without the derate the two are close: a probe of ``6_grt.odb`` on the
+global route (by hand, not part of the flow) reads the 256 ``arr_tile_data`` registers at a
+mean of 689.7 ps at SS (435.3 ps at FF), 17 ps after the mean of all 7,636 registers, which
+lie between 659.6 and 686.9 ps from the tenth to the ninetieth percentile. So the 67 ps
+between reference and capture is almost all the 5% derate on the unshared tree, as for hold
+below, and the 296 ps from the ready pin through its select to the 325 enables then misses by
+99.4 ps. T18's retune raised every tap to the latest one's arrival, which deepened the tree
+and made this worse than in T17.
 
 What limits hold now
 --------------------
@@ -138,11 +128,13 @@ lower the insertion and the derate with it.
 Next
 ----
 
-The leaves below each tap are still balanced on the placement's estimate, and T18's setup
-and hold misses both sit at leaves that the global route moves: the tile port registers
-above, and at the tree the ``ld_data`` port registers, whose leaf is a repair buffer that
-drives 15 registers through 29 ps of wire, 90 ps after the input budget's reference register.
-The leaves are to be balanced on the global route as well, and the tree made shallower.
+Both of T18's misses at global route come from the depth of the top's tree (about 670 ps at
+SS), of which some 520 ps is not shared between a port's reference register and its capture
+registers. The taps balance well on the global route, so the next step is a shallower tree:
+a lower tap target, set by splitting the taps whose own subtrees are the latest rather than
+delaying every other tap to them, and faster far trunks. The leaves below each tap are still
+balanced on the placement's estimate (at the tree, the ``ld_data`` port registers hung on a
+repair buffer that drove 15 registers through 29 ps of wire).
 
 Also run
 --------

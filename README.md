@@ -71,9 +71,10 @@ The main open faults:
   again on the global route at both corners, which brings them within 21 ps at SS and 33 ps
   at FF. At its global route hold is -46.7 ps (TNS -9.0 ns against T17's -24.0 ns), most of
   it the 5% derate on the 500 ps of tree that the input budget's reference register and the
-  scatter lanes' selects do not share, but setup is -99.4 ps, because the leaves are still
-  balanced on the placement's estimate and the tile port registers end up early. T18 was not
-  routed. Balancing the leaves on the global route and a shallower tree are the next steps.
+  scatter lanes' selects do not share. Setup is -99.4 ps from `arr_tile_ready`, for the same
+  reason: without the derate its capture registers sit 17 ps after the registers' mean, but
+  the retune raised every tap to the latest one and deepened the tree. T18 was not routed.
+  A shallower tree is the next step.
 - Top, T17 setup: -55.4 ps from `arr_tile_ready`.
 - Top, shift mode: -303.3 ps in T17 from `rst_core_n` around the reset synchronizers to
   `u_bank3`'s reset register, against the functional period. The shift mode now bounds the
