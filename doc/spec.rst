@@ -412,7 +412,9 @@ fed from the west pin by a repeated trunk that keeps out of the partitions, the 
 makes a tree below each tap, and the taps and then the leaves are tuned to one arrival by delay
 buffers. The partitions' clock pins hang on a branch of their own, and delay buffers go into
 that branch or ahead of the register tree until the partitions' registers, counted with their
-insertion from the partition's view, meet the top's. A tap whose sinks lay in both bands was copied by the
+insertion from the partition's view, meet the top's. The top is then routed globally, and the
+taps and the partition branch are tuned again on the route's parasitics at SS and FF, since the
+placement's estimate of the trunks put the routed taps of run T17 up to 164 ps apart. A tap whose sinks lay in both bands was copied by the
 tree builder, and the copy clocked port registers straight from the tap; grouping within one
 band removed the copies. Each memory's clock pin has a buffer of its own beside the pin, fed
 from the net above the nearest leaf of its tree, because a memory pin hung on a leaf was
