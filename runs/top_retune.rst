@@ -130,9 +130,14 @@ Next
 
 Both of T18's misses at global route come from the depth of the top's tree (about 670 ps at
 SS), of which some 520 ps is not shared between a port's reference register and its capture
-registers. The taps balance well on the global route, so the next step is a shallower tree:
-a lower tap target, set by splitting the taps whose own subtrees are the latest rather than
-delaying every other tap to them, and faster far trunks. The leaves below each tap are still
+registers. The taps balance well on the global route, so the next step is a tree whose taps
+share more of their path. In the placement-based tuning one tap (``clktap23``, 474 registers)
+set the target at 462 ps, against 416 ps for the next latest, and the three taps nearest the
+port (``clktap16`` to ``clktap18``, 157 to 193 ps) each took about 270 to 300 ps of delay
+buffers. Every tap has a trunk of its own from the port, so none of that padding is shared,
+and the derate is charged on all of it. Trunks that branch from common segments, with the
+padding ahead of the branch points, would leave less of each path unshared than any change to
+a single tap. The leaves below each tap are still
 balanced on the placement's estimate (at the tree, the ``ld_data`` port registers hung on a
 repair buffer that drove 15 registers through 29 ps of wire).
 
