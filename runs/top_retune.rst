@@ -133,7 +133,7 @@ SS), of which some 520 ps is not shared between a port's reference register and 
 registers. The taps balance well on the global route, so the next step is a tree whose taps
 share more of their path. In the placement-based tuning one tap (``clktap23``, 474 registers)
 set the target at 462 ps, against 416 ps for the next latest, and the three taps nearest the
-port (``clktap16`` to ``clktap18``, 157 to 193 ps) each took about 270 to 300 ps of delay
+port (``clktap16`` to ``clktap18``, 157 to 193 ps) each took 270 to 315 ps of delay
 buffers. Every tap has a trunk of its own from the port, so none of that padding is shared,
 and the derate is charged on all of it. Trunks that branch from common segments, with the
 padding ahead of the branch points, would leave less of each path unshared than any change to
