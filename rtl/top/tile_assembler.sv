@@ -178,52 +178,37 @@ module tile_assembler
     end
   end
 
-  // Form the enable for both values of arr_tile_ready, which then only selects one
+  // Form each field's next value for both values of arr_tile_ready, which then only selects one
   // The select stands in a module of its own, which synthesis maps apart, so that the ready pin
-  // stays one multiplexer ahead of the enable's buffer tree. Left to itself synthesis put three
-  // gates there, and run T14's clock stage missed setup by 44.7 ps from arr_tile_ready. A
-  // waiting load implies a source, so the enable with the ready high is the source or the reset.
-  logic enable_ready;
-  logic enable_wait;
-  logic field_enable;
+  // drives only a buffer tree into one multiplexer at each register. With a shared load enable
+  // (run T18) synthesis put three gates between the pin and the enable's tree, and the path
+  // missed setup by 99.4 ps at global route. A waiting load implies a source, so the value with
+  // the ready high is the source's or the reset's.
+  localparam int FIELD_BITS = TILE_BITS + 4;
 
-  assign enable_ready = source || rst;
-  assign enable_wait = load_wait || rst;
+  logic [FIELD_BITS-1:0] fields;
+  logic [FIELD_BITS-1:0] fields_loaded;
+  logic [FIELD_BITS-1:0] fields_ready;
+  logic [FIELD_BITS-1:0] fields_wait;
+  logic [FIELD_BITS-1:0] fields_next;
 
-  ready_select u_enable_select (
+  assign fields = {arr_tile_group, arr_tile_offset, arr_tile_mask, arr_tile_index, arr_tile_data};
+  assign fields_loaded = rst ? '0 : {tile_group, port_next};
+  assign fields_ready = (source || rst) ? fields_loaded : fields;
+  assign fields_wait = (load_wait || rst) ? fields_loaded : fields;
+
+  ready_select #(.WIDTH(FIELD_BITS)) u_field_select (
     .select    (arr_tile_ready),
-    .when_high (enable_ready),
-    .when_low  (enable_wait),
-    .selected  (field_enable)
+    .when_high (fields_ready),
+    .when_low  (fields_wait),
+    .selected  (fields_next)
   );
 
-  // Load the row data and indices through the same enable as the fields
-  // arr_tile_valid qualifies them, so the reset is not needed for function. It
-  // is kept because synthesis then builds a shallower enable for arr_tile_ready.
+  // Load the row data, indices and fields
+  // arr_tile_valid qualifies them, so the reset is not needed for function. It is kept so that
+  // the port pins read zero after reset and not unknown.
   always_ff @(posedge clk) begin
-    if (field_enable) begin
-      if (rst) begin
-        arr_tile_data <= '0;
-        arr_tile_index <= '0;
-      end else begin
-        arr_tile_data <= port_next[255:0];
-        arr_tile_index <= port_next[295:256];
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (field_enable) begin
-      if (rst) begin
-        arr_tile_mask <= '0;
-        arr_tile_offset <= '0;
-        arr_tile_group <= '0;
-      end else begin
-        arr_tile_mask <= port_next[299:296];
-        arr_tile_offset <= port_next[304:300];
-        arr_tile_group <= tile_group;
-      end
-    end
+    {arr_tile_group, arr_tile_offset, arr_tile_mask, arr_tile_index, arr_tile_data} <= fields_next;
   end
 
   // Check the held places, the row order and the bank read timing
