@@ -274,8 +274,8 @@ register, and for no logic, so every array and DMA port is registered at its pin
 register is placed beside the pin. The DMA ports are registered the same way because their
 data fans out to four banks and to the hash table.
 
-The ready inputs are the exception. ``arr_tile_ready`` drives the load enable of the tile port
-register directly, and ``dma_dr_ready`` drives the load enable of the drain port register, because
+The ready inputs are the exception. ``arr_tile_ready`` selects the next value of each tile port
+register bit directly, and ``dma_dr_ready`` drives the load enable of the drain port register, because
 a registered copy would arrive a cycle late and drop or repeat a beat. ``dma_rq_ready`` clears the
 valid of the request port register in the same way, so a request is never offered twice. These
 paths are:
@@ -283,7 +283,7 @@ paths are:
 ==================  ======  ===============================================
 input               budget  loads
 ==================  ======  ===============================================
-``arr_tile_ready``  286 ps  310 enables of the tile port register
+``arr_tile_ready``  286 ps  309 field selects and the valid of the tile port register
 ``dma_dr_ready``    509 ps  258 enables of the drain port register
 ``dma_rq_ready``    509 ps  the request valid register
 ==================  ======  ===============================================
@@ -292,7 +292,11 @@ The 310 tile port register bits are 256 data, 40 index, 4 mask, 5 offset, 4 grou
 The tile output pins are therefore grouped on the north edge with ``arr_tile_ready`` among them,
 and the drain pins are grouped on the south edge around ``dma_dr_ready``. These port registers
 take their enable through a multiplexer and not through a clock gate, because a clock gate needs
-its enable before the edge at the gate, which comes earlier than the edge at the register.
+its enable before the edge at the gate, which comes earlier than the edge at the register. The
+tile port register forms each bit's next value for both values of ``arr_tile_ready``, so the
+ready pin reaches a buffer tree and one multiplexer at each bit. Run T18 missed setup by
+99.4 ps at global route with a shared load enable, which put three gates between the pin and
+the enable's buffer tree.
 For the same reason the held places behind both port registers (the tile assembler's held
 tiles and the drain buffer's five entries) are written on every arrival, whether the ready
 takes the row straight to the port register or not. Their clock gates then never wait for a

@@ -100,6 +100,7 @@ from a report, a review or a failing test. These are the changes since the freez
 | 0fc2a16 | the drain buffer writes every arriving row, so its entries' clock gates no longer wait for `dma_dr_ready` | T12 sign-off: setup -121.6 ps from `dma_dr_ready` to those gates' enables |
 | 0fc2a16 | `scan_mode` bypasses the reset synchronizers | T12 sign-off: structure fails on `scan_mode`, read by no logic |
 | 088349a | the partial port's row registers load through an enable multiplexer, not a clock gate | T12 sign-off: setup -38.5 ps at `arr_part_data`, whose registers behind the gate took up to two hold cells an input |
+| bc9ba93 | `arr_tile_ready` selects each tile port register bit's next value, formed for both values of the ready, in place of a shared load enable | T18 global route: setup -99.4 ps from `arr_tile_ready` through three gates into the enable's buffer tree (310 endpoints, -27.4 ns TNS) |
 
 The testbench, coverage and mutants pass after each (sign-off `--only lock,design,bench,coverage,mutants`).
 
