@@ -119,6 +119,17 @@ P6     4fa5af9   gs_bank     sign-off       -12.5     -158       -0.3  --       
 T18    c98ad2c   gs_engine   clock tree     -82.4     -24,781    -50   --        --     taps retuned on the
                                                                                           global route
 T18    c98ad2c   gs_engine   global route   -99.4     -27,362    -47   1         --     not routed
+T19    bc9ba93   gs_engine   placement      0.0       0.0        --    --        --     per-bit ready select,
+                                                                                          P6's final views
+T19    bc9ba93   gs_engine   clock tree     -69.9     -3,746     -41   --        --     49,152 cells
+T19    bc9ba93   gs_engine   global route   -96.9     -1,874     -37   0         --     scan_in[36] worst
+T19    bc9ba93   gs_engine   detailed       --        --         --    --        2      87.2 min on 14
+                             route                                                        threads
+T19    bc9ba93   gs_engine   final          -71.6     -6,726     -45   --        --     extracted; GDS
+T19    bc9ba93   gs_engine   sign-off       -53.1     -2,058     -60   --        --     shift setup passes;
+                                                                                          ir fails
+P7     9b52754   gs_bank     closing        -6.2      -20        -7.5  --        0      trial: port skew
+                             round                                                        mended, hold worse
 =====  ========  ==========  =============  ========  =========  ====  ========  =====  ======================
 
 P3 and T3 were run stage by stage with the flow's scripts at the commit given, the top's clock
@@ -175,10 +186,12 @@ Records:
   partial inputs and the taps that disagree once routed.
 * ``top_retune.rst``: the partition's gatesim at power-on and its second rebuild, and T18,
   whose taps are tuned again on the global route at both corners, to global route.
+* ``t19_ready_select.rst``: T19, the top with the tile port's per-bit ready select, to GDS, a
+  whole sign-off run and flat timing, and P7, a trial closing round on the partition.
 * ``top_trunks.rst``: what T15's tile port path really showed (the derate, not the tree),
   and T16, the top with every RTL change after T12, from synthesis to sign-off.
 
-Pictures: ``gs_engine_t17_route.png`` is T17's final top (``final.def``, with the partition's
+Pictures: ``gs_engine_t19_route.png`` is T19's final top, drawn the same way. ``gs_engine_t17_route.png`` is T17's final top (``final.def``, with the partition's
 abstract). ``gs_engine_t14_grt.png`` is T14's top after global route, and ``gs_engine_route.png`` is T12's final top (``final.def``, with the partition's
 abstract), drawn by the same script. ``gs_bank_place.png`` and ``gs_engine_place.png`` are the globally routed databases
 of runs P3 and T3, drawn by ``scripts/layout_picture.py``. ``gs_bank_route.png`` is P5's final partition.

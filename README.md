@@ -9,7 +9,7 @@ crossbars and the tile assembler, and five SRAM macros. Four instances of the ha
 partition `gs_bank` (`u_bank0` to `u_bank3`) each hold one feature bank with its
 write-combining buffer, scatter-add and nine SRAM macros, 41 macros in all.
 
-![Routed top of run T17: hash and rulebook macros on the west, the four partitions in a row, the top's logic and routes (dark) in the north and south bands](runs/gs_engine_t17_route.png)
+![Routed top of run T19: hash and rulebook macros on the west, the four partitions in a row, the top's logic and routes (dark) in the north and south bands](runs/gs_engine_t19_route.png)
 
 ![Routed partition of run P5: accumulator columns west and east, the input-row memory below the north edge](runs/gs_bank_route.png)
 
@@ -17,18 +17,20 @@ The engine is **not signed off**. Both levels have a GDS and a whole sign-off ru
 modes. The partition (run P6, its scripted ECO round on the routed database,
 `runs/top_pins_and_route.rst`) passes 23 checks, among them routing, the gate-level bench, DRC,
 LVS, power and IR drop; slack (-12.5 ps setup, -0.3 ps hold), clocks and electrical stay open.
-The top's last whole sign-off run is T17's (`runs/rebuild_t17.rst`), the first on the RTL
-changed after T12. T17 was placed and given its tree from the partition's clock-stage views.
-Its detailed route leaves 2 M4 spacing violations at the rulebook builder's memories. The run
-passes 21 checks, among them DRC, LVS, structure, the RTL and gate-level benches, coverage,
-mutants, equivalence, crossings, power and IR drop. Slack, clocks, electrical, routing and
-levels stay open: setup -55.4 ps in the functional mode, -303.3 ps on the shift mode's reset
-path, and hold -79.1 ps at SS at the array's inputs. The partition, built again from the
-committed files, gives P6's figures, and its latest whole run (with `--record`) passes gatesim
-as well, since the bench asserts the resets by an edge (`runs/top_retune.rst`). Flat
-timing across both levels and the scan shift through every chain of both final netlists have
-run on T12 and P6, not yet on T17; the targets that sign-off does not measure have run on P6
-and T17. The RTL is frozen (below), and
+The top's last whole sign-off run is T19's (`runs/t19_ready_select.rst`), built from synthesis
+on the RTL of bc9ba93 and placed, given its tree and routed from P6's final views. Its detailed
+route leaves 2 M4 spacing violations at the rulebook builder's stacked memories. The run passes
+every check but slack, clocks, electrical, routing, IR drop and levels: setup -53.1 ps at SS
+on one scan feed-through (the shift mode's setup now passes), hold -59.9 ps at SS and
+-50.2 ps at FF at the array's partial and index inputs, 9 to 24 pins over the edge limit, port
+registers up to 57.7 ps from the mean, and a static drop of 3.00% and 3.36% against 2%, which
+T17's run passed. Flat timing across both levels (T19 with P6) reads -123.3 ps setup on the same
+feed-through and -40.1 ps hold at FF, and the scan shift passes through every chain of both
+final netlists. The partition, built again from the committed files, gives P6's figures, and
+its latest whole run (with `--record`) passes gatesim as well, since the bench asserts the
+resets by an edge (`runs/top_retune.rst`). A closing round on the partition (P7,
+`BANK_ROUTED_STAGE=8_close`) mends its port skew but leaves hold 7.5 ps short, and is not the
+default. The RTL is frozen (below), and
 `signoff/pending` lists what is open.
 
 ## Targets and measured results
@@ -41,15 +43,15 @@ and T17. The RTL is frozen (below), and
 | coverage | 90% of lines and branches | 100% and 98.9% (partition), 99.3% and 98.3% (top) | sign-off coverage check, commit 5838bd5 RTL |
 | mutants | 85% of 30 and 70% of 20 | 27/30 and 18/20 (partition), 26/30 and 19/20 (top) | sign-off mutants check, commit 5838bd5 |
 | partition cells | about 21,000 (42,000 planned in sign-off) | 20,771 after synthesis, 22,481 placed, 25,249 after the ECO | runs P4, P6 |
-| top cells, own logic | about 18,000 (36,000 planned in sign-off) | 35,095 after synthesis, 45,238 after the tree, 46,580 routed | run T12 |
-| core clock, setup at SS | 889 ps, WNS not negative | partition -12.5 ps (P6); top -121.6 ps (`dma_dr_ready` into the drain buffer's gate enables), -137.8 ps at the `scan_out` ports; flat -146.7 ps; top at global route after the changes: -103.3 ps (`arr_tile_ready`) | sign-off slack check on P6 and T12 (extracted); `make flat-timing` on both; estimates; run T14 at global route |
-| hold at FF | not negative | partition -0.3 ps at SS, none at FF (P6); top -19.8 ps at FF (array index inputs), -412.9 ps in shift at SS (the configuration crossing's request, now excepted); top at global route after the changes: -45.2 ps (array partial inputs) | sign-off slack check on P6 and T12; run T14 at global route |
+| top cells, own logic | about 18,000 (36,000 planned in sign-off) | 39,262 after synthesis, 49,152 after the tree, 49,320 routed | run T19 |
+| core clock, setup at SS | 889 ps, WNS not negative | partition -12.5 ps (P6; -6.2 ps in the trial P7); top -53.1 ps (`scan_in[36]` into `u_bank3`, 181 endpoints), shift passes; flat -123.3 ps on the same path | sign-off slack check on P6 and T19 (extracted); `make flat-timing` on both |
+| hold at FF | not negative | partition -0.3 ps at SS, none at FF (P6; P7 -7.5 ps at FF); top -50.2 ps at FF and -59.9 ps at SS (array partial and index inputs, 1,346 endpoints at FF); flat -40.1 ps at FF (-25.3 ps across the partition edges) | sign-off slack check on P6 and T19; `make flat-timing` |
 | partition utilization | 54% | 53.7% at the floorplan, 59.1% routed | run P6, `scripts/measure_targets.tcl` |
 | channels between partitions | at most 12 um | 10.368 um | run T3 |
 | outline | 2:1, fixed at RTL freeze | die 492.48 x 246.24 um (121,268 um2), partitions 86.832 x 141.48 um | runs P3, T3 floorplans |
-| SLVT share | at most 28% per level | 12.3% (partition, after the ECO), 4.8% (top, routed) | runs P6, T12, `make targets` |
-| skew at port registers | within 5% of the period of the mean | partition: up to 52.5 ps from the mean at SS (13 of 966 registers over 44.45 ps; 42.5 ps at TT and 38.1 ps at FF pass); top: sign-off measures only its own registers and passes its port skew, and fails the clock edge at 11 pins (105.9 ps at TT); the project's script: 60.3 ps (SS) and 45.4 ps (FF) between the earliest and latest of the top's 1,643 core port registers, against its 60 ps | sign-off clocks check on P6 and T12; `make top-targets` on T12 |
-| routing | no overflow, no DRC | partition: 0 router violations, sign-off's routing check passes; top: no overflow at global route, 26 router violations left after twelve passes (M5 at the partitions' edges), and sign-off's routing check finds them (9 shorts) | sign-off run on P6 and T12 |
+| SLVT share | at most 28% per level | 12.3% (partition, after the ECO), 3.7% (top, routed) | runs P6, T19, `make targets` |
+| skew at port registers | within 5% of the period of the mean | partition: up to 52.5 ps from the mean at SS (13 of 966 registers over 44.45 ps) in P6, passing in the trial P7; top: 57.7 ps at SS (56 of 2,009) and 45.1 ps at TT (4), and the clock edge 60.08 ps at TT at 1 pin; the project's script: 106.0 ps (SS) and 73.3 ps (FF) between the earliest and latest of the top's core port registers, against its 60 ps | sign-off clocks check on P6, P7 (alone) and T19; `make top-targets` on T19 |
+| routing | no overflow, no DRC | partition: 0 router violations, sign-off's routing check passes; top: no overflow at global route, 2 router violations left after twelve passes (M4 where the builder's stacked memories abut), which sign-off's routing check finds | sign-off runs on P6 and T19 |
 | scan chains | eight a level, at most 1,200 flops | 8 x 604-605 (partition), 8 x 969-970 (top), one lockup latch; shift check passes on all 8 and 40 chains, stitched and in both final netlists | runs P3, T3, P6, T12, `make scan-shift-final` |
 | static IR drop, DRC, LVS | 3% per rail shared 1.0/2.0%; no violation | partition: sign-off's IR, DRC and LVS checks pass on P6; the project's script reads 1.20% (VDD, over its 1.0%) and 0.98% (VSS) with the default activity; top: sign-off's IR check passes, the project's script reads 2.23% (VDD) and 2.62% (VSS) over its 2.0%, 3.43% and 3.60% with the partition's; sign-off's DRC finds 11 markers in three rules at the same places on 250 of 1,250 windows; LVS finds the router's 3 shorts | sign-off runs on P6 and T12; `make targets` on P6 and T12 |
 
@@ -60,30 +62,27 @@ The main open faults:
 
 - Partition (P6): setup misses by 12.5 ps at its load and scatter inputs, whose port registers
   are clocked about 50 ps before the register that their budget counts from. Port-register
-  skew is 8 ps over at SS, and the clock-edge limit fails at 14 pins whose leaves are already
-  driven by the largest buffer. A trial second ECO round (P7a) improved skew, edges and setup
-  but made hold worse, and was not taken.
-- Top, T17 hold: -79.1 ps at SS and -67.9 ps at FF at the array's partial and index inputs.
-  The tap tuning sets every tap to one SS arrival on the placement's estimate. Once routed,
-  the tap above the input budget's reference register reaches its output at 445.8 ps and the
-  tap above the scatter lanes' selects at 610.0 ps. Hold buffers cannot close this: a trial
-  with 835 of them took setup to -86.8 ps. Run T18 (`runs/top_retune.rst`) tunes the taps
-  again on the global route at both corners, which brings them within 21 ps at SS and 33 ps
-  at FF. At its global route hold is -46.7 ps (TNS -9.0 ns against T17's -24.0 ns), most of
-  it the 5% derate on the 500 ps of tree that the input budget's reference register and the
-  scatter lanes' selects do not share. Setup is -99.4 ps from `arr_tile_ready`, for the same
-  reason: without the derate its capture registers sit 17 ps after the registers' mean, but
-  the retune raised every tap to the latest one and deepened the tree. T18 was not routed.
-  A shallower tree is the next step.
-- Top, T17 setup: -55.4 ps from `arr_tile_ready`.
-- Top, shift mode: -303.3 ps in T17 from `rst_core_n` around the reset synchronizers to
-  `u_bank3`'s reset register, against the functional period. The shift mode now bounds the
-  reset pins by the tester's 5 ns period, which T17's path meets. No final layout has been
-  timed with the new bound yet.
-- Top, electrical: 197 pins over the 0.32 ns edge at SS in T17. T18 repairs the clock
-  gates' enables and test enables with 30% margin, not yet measured once routed.
-- Top, port skew: the project's script reads 106.3 ps at SS between the earliest and latest
-  port registers.
+  skew is 8 ps over at SS, and the clock-edge limit fails at 14 pins. The closing round P7
+  mends both (its clocks check passes) and takes setup to -6.2 ps, but hold falls to -7.5 ps
+  at FF inside the write-combining entries and the 4 slow pins stay, so it is not the default.
+- Top, T19 hold: -59.9 ps at SS and -50.2 ps at FF at the array's partial and index inputs.
+  The input budget counts from the register nearest the mean, and the 5% derate on both
+  clock paths costs about 10% of the 667 ps insertion at SS. The taps are tuned to one mean at
+  both corners, but the leaves below them at SS alone, and the partial rows' registers stand
+  up to 47 ps after the mean at FF. The hold repair of the global route stopped after one
+  buffer (RSZ-0064). Balancing the port registers' leaves at both corners on the global route
+  is the next step.
+- Top, T19 setup: -53.1 ps on `scan_in[36]`, which crosses about 400 um to `u_bank3` through
+  repeaters whose wires leave 152 to 239 ps edges (flat timing: -123.3 ps). The next paths,
+  from `arr_tile_ready` into the request ready, the reservation count and the held tiles'
+  count and pointers (-54.0 ps at T19's global route), are selected last since bfd0a65 and
+  7ed40b7, which no layout has yet.
+- Top, IR drop: sign-off reads 3.00% (VDD) and 3.36% (VSS) against 2% in T19, where T17's
+  run passed. The cause is not settled.
+- Top, routing: 2 M4 spacing violations where the builder's stacked memories abut.
+- Top, electrical: 9 to 24 pins over the 0.32 ns edge in T19 (197 at SS in T17).
+- Top, port skew: the project's script reads 106.0 ps at SS and 73.3 ps at FF between the
+  earliest and latest port registers in T19.
 
 The top's RTL assertions in the hash table and credit counter fire from
 random starts before reset settles.
