@@ -10,7 +10,8 @@ module issue_logic
   input  logic        start,
   input  logic        arr_req_valid,
   output logic        arr_req_ready,
-  input  logic        tile_taken,
+  input  logic        arr_tile_ready,
+  input  logic        arr_tile_valid,
   input  logic [1:0]  slot_valid,
   input  logic [39:0] slot_pair,
   input  logic [9:0]  slot_offset,
@@ -255,41 +256,80 @@ module issue_logic
   logic [5:0] pairs_present;
   logic       pairs_idle;
   logic       pairs_accept;
-  logic       room_idle;
-  logic       room_accept;
+  logic       tile_taken;
   logic [RESERVE_BITS-1:0] reserved_up;
   logic [RESERVE_BITS-1:0] reserved_down;
 
   assign reserved_up = tiles_reserved + 1'b1;
   assign reserved_down = tiles_reserved - 1'b1;
+  assign tile_taken = arr_tile_valid && arr_tile_ready;
 
   always_comb begin
     pairs_present = 6'(slot_valid[0]) + 6'(slot_valid[1]) + 6'(window_count) + stored;
     pairs_idle = pairs_present >= (request ? 6'd5 : 6'd1);
     pairs_accept = pairs_present >= (request ? 6'd9 : 6'd5);
-    room_idle = tiles_reserved < RESERVE_BITS'(TILE_ENTRIES) || tile_taken;
-    room_accept = tiles_reserved < RESERVE_BITS'(TILE_ENTRIES - 1)
-                  || (tiles_reserved == RESERVE_BITS'(TILE_ENTRIES - 1) && tile_taken);
   end
 
-  always_ff @(posedge clk) begin
-    if (port_rst) begin
-      arr_req_ready <= 1'b0;
-    end else begin
-      arr_req_ready <= accept ? (pairs_accept && room_accept) : (pairs_idle && room_idle);
-    end
-  end
+  // Form the next ready and reservation count for every state of the two late inputs
+  // arr_req_valid and arr_tile_ready then only select among them, each in a module of its own
+  // that synthesis maps apart. Computed after them (run T19), the ready register's input
+  // missed setup by 69.9 ps at the clock stage, six gates behind arr_tile_ready. Index 1 is
+  // the tile taken if arr_tile_ready is high, index 0 no tile taken.
+  logic [1:0]                   ready_accepted;
+  logic [1:0]                   ready_idle;
+  logic [1:0]                   ready_for;
+  logic [1:0][RESERVE_BITS-1:0] reserved_accepted;
+  logic [1:0][RESERVE_BITS-1:0] reserved_idle;
+  logic [1:0][RESERVE_BITS-1:0] reserved_for;
+  logic                         ready_next;
+  logic [RESERVE_BITS-1:0]      reserved_next;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      tiles_reserved <= '0;
-    end else begin
-      if (accept && !tile_taken) begin
-        tiles_reserved <= reserved_up;
-      end else if (!accept && tile_taken) begin
-        tiles_reserved <= reserved_down;
+  always_comb begin
+    for (int t = 0; t < 2; t++) begin
+      logic taken;
+      logic room_idle;
+      logic room_accept;
+
+      taken = t == 1 && arr_tile_valid;
+      room_idle = tiles_reserved < RESERVE_BITS'(TILE_ENTRIES) || taken;
+      room_accept = tiles_reserved < RESERVE_BITS'(TILE_ENTRIES - 1)
+                    || (tiles_reserved == RESERVE_BITS'(TILE_ENTRIES - 1) && taken);
+      ready_idle[t] = !port_rst && pairs_idle && room_idle;
+      ready_accepted[t] = !port_rst && (arr_req_ready ? (pairs_accept && room_accept)
+                                                      : (pairs_idle && room_idle));
+      if (rst) begin
+        reserved_idle[t] = '0;
+        reserved_accepted[t] = '0;
+      end else begin
+        reserved_idle[t] = taken ? reserved_down : tiles_reserved;
+        if (arr_req_ready && !taken) begin
+          reserved_accepted[t] = reserved_up;
+        end else if (!arr_req_ready && taken) begin
+          reserved_accepted[t] = reserved_down;
+        end else begin
+          reserved_accepted[t] = tiles_reserved;
+        end
       end
     end
+  end
+
+  ready_select #(.WIDTH(2 + 2*RESERVE_BITS)) u_valid_select (
+    .select    (arr_req_valid),
+    .when_high ({ready_accepted, reserved_accepted}),
+    .when_low  ({ready_idle, reserved_idle}),
+    .selected  ({ready_for, reserved_for})
+  );
+
+  ready_select #(.WIDTH(1 + RESERVE_BITS)) u_tile_select (
+    .select    (arr_tile_ready),
+    .when_high ({ready_for[1], reserved_for[1]}),
+    .when_low  ({ready_for[0], reserved_for[0]}),
+    .selected  ({ready_next, reserved_next})
+  );
+
+  always_ff @(posedge clk) begin
+    arr_req_ready <= ready_next;
+    tiles_reserved <= reserved_next;
   end
 
   // Check the tile rules on every selection
