@@ -48,7 +48,6 @@ module tile_assembler
   logic [POINTER_BITS:0]   held_count;
   logic                  arriving;
   logic                  have_held;
-  logic                  load;
   logic [TILE_BITS-1:0]  port_next;
 
   // Order the rows by the position each pair was taken in
@@ -112,7 +111,6 @@ module tile_assembler
   assign have_held = held_count != '0;
   assign source = have_held || arriving;
   assign load_wait = !arr_tile_valid && source;
-  assign load = arr_tile_ready ? source : load_wait;
   assign tile_taken = arr_tile_valid && arr_tile_ready;
   assign port_next = have_held ? held[TILE_BITS*read_pointer +: TILE_BITS] : arriving_tile;
   assign write_step = write_pointer == POINTER_BITS'(HELD - 1) ? '0 : write_pointer + 1'b1;
@@ -128,20 +126,38 @@ module tile_assembler
     end
   end
 
+  // Form the pointers and the count for both values of arr_tile_ready, which then only selects
+  // At T19's global route the count and the write pointer missed setup by up to 45.8 ps with the
+  // ready inside their enables.
+  localparam int STATE_BITS = 3*POINTER_BITS + 1;
+
+  logic [STATE_BITS-1:0] state_ready;
+  logic [STATE_BITS-1:0] state_wait;
+  logic [STATE_BITS-1:0] state_next;
+
+  always_comb begin
+    logic [POINTER_BITS-1:0] write_ready;
+    logic [POINTER_BITS-1:0] write_wait;
+    logic [POINTER_BITS-1:0] read_ready;
+    logic [POINTER_BITS-1:0] read_wait;
+
+    write_ready = (arriving && have_held) ? write_step : write_pointer;
+    write_wait = (arriving && (have_held || arr_tile_valid)) ? write_step : write_pointer;
+    read_ready = have_held ? read_step : read_pointer;
+    read_wait = (have_held && !arr_tile_valid) ? read_step : read_pointer;
+    state_ready = rst ? '0 : {write_ready, read_ready, count_ready};
+    state_wait = rst ? '0 : {write_wait, read_wait, count_wait};
+  end
+
+  ready_select #(.WIDTH(STATE_BITS)) u_state_select (
+    .select    (arr_tile_ready),
+    .when_high (state_ready),
+    .when_low  (state_wait),
+    .selected  (state_next)
+  );
+
   always_ff @(posedge clk) begin
-    if (rst) begin
-      write_pointer <= '0;
-      read_pointer <= '0;
-      held_count <= '0;
-    end else begin
-      if (arriving && (have_held || (arr_tile_valid && !arr_tile_ready))) begin
-        write_pointer <= write_step;
-      end
-      if (have_held && (arr_tile_ready || !arr_tile_valid)) begin
-        read_pointer <= read_step;
-      end
-      held_count <= arr_tile_ready ? count_ready : count_wait;
-    end
+    {write_pointer, read_pointer, held_count} <= state_next;
   end
 
   // Write every arriving tile into the free place at the write pointer
@@ -166,16 +182,21 @@ module tile_assembler
     assign held[TILE_BITS*k +: TILE_BITS] = tile;
   end
 
-  // Register the tile at the pins with arr_tile_ready in the load enable
-  // The enable is a multiplexer and not a clock gate, because a gate would need
-  // arr_tile_ready before the edge at the gate. Reset goes through the enable so that
+  // Register the tile at the pins with arr_tile_ready selecting the next valid
+  // The register loads through a multiplexer and not a clock gate, because a gate would need
+  // arr_tile_ready before the edge at the gate. Reset is folded into both values so that
   // arr_tile_ready meets only the last multiplexer.
+  logic valid_next;
+
+  ready_select u_valid_select (
+    .select    (arr_tile_ready),
+    .when_high (!port_rst && source),
+    .when_low  (!port_rst && (load_wait || arr_tile_valid)),
+    .selected  (valid_next)
+  );
+
   always_ff @(posedge clk) begin
-    if (port_rst) begin
-      arr_tile_valid <= 1'b0;
-    end else begin
-      arr_tile_valid <= load || (arr_tile_valid && !arr_tile_ready);
-    end
+    arr_tile_valid <= valid_next;
   end
 
   // Form each field's next value for both values of arr_tile_ready, which then only selects one
