@@ -72,7 +72,7 @@ HANDOFF_DIR ?= build/handoff
 # stage_inputs = --input for each file
 stage_inputs = $(foreach file,$(1),--input $(file))
 
-.PHONY: bank-synth bank-floorplan bank-pdn bank-global bank-place bank-cts bank-grt bank-route bank-eco top-eco bank-final bank-abstract bank-early-views \
+.PHONY: bank-synth bank-floorplan bank-pdn bank-global bank-place bank-cts bank-grt bank-route bank-eco bank-close top-eco bank-final bank-abstract bank-early-views \
 	top-synth top-floorplan top-pdn top-global top-place top-cts top-grt top-route top-final top-abstract top-bumps handoff \
 	flow-ci bank-check top-check
 
@@ -134,11 +134,19 @@ bank-eco: bank-route
 	  --param THREADS=$(THREADS) --output $(BANK_DIR)/8_eco.odb \
 	  -- env $(BANK_ENV) $(OPENROAD) flow/eco.tcl
 
-bank-final: bank-eco
+# Closing round on the routed database: the last port, clock edge and slack
+# misses, fixed by targeted edits
+bank-close: bank-eco
+	@$(STAGE) --name $@ --stamp $(BANK_DIR)/8_close.hash --log $(BANK_DIR)/logs/8_close.log \
+	  $(call stage_inputs,flow/eco_close.tcl $(FLOW_COMMON) $(BANK_SDC) $(BANK_DIR)/8_eco.odb) \
+	  --param THREADS=$(THREADS) --output $(BANK_DIR)/8_close.odb \
+	  -- env $(BANK_ENV) $(OPENROAD) flow/eco_close.tcl
+
+bank-final: bank-close
 	@$(STAGE) --name $@ --stamp $(BANK_DIR)/final.hash --log $(BANK_DIR)/logs/9_final.log \
-	  $(call stage_inputs,flow/final.tcl scripts/def2gds.py $(FLOW_COMMON) $(BANK_SDC) $(BANK_DIR)/8_eco.odb) \
-	  --param THREADS=$(THREADS) --param ROUTED_STAGE=8_eco $(foreach file,$(BANK_FINAL),--output $(file)) \
-	  -- env $(BANK_ENV) ROUTED_STAGE=8_eco $(OPENROAD) flow/final.tcl
+	  $(call stage_inputs,flow/final.tcl scripts/def2gds.py $(FLOW_COMMON) $(BANK_SDC) $(BANK_DIR)/8_close.odb) \
+	  --param THREADS=$(THREADS) --param ROUTED_STAGE=8_close $(foreach file,$(BANK_FINAL),--output $(file)) \
+	  -- env $(BANK_ENV) ROUTED_STAGE=8_close $(OPENROAD) flow/final.tcl
 
 bank-abstract: bank-final
 	@$(STAGE) --name $@ --stamp $(BANK_DIR)/views.hash --log $(BANK_DIR)/logs/views.log \
