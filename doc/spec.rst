@@ -296,7 +296,10 @@ its enable before the edge at the gate, which comes earlier than the edge at the
 tile port register forms each bit's next value for both values of ``arr_tile_ready``, so the
 ready pin reaches a buffer tree and one multiplexer at each bit. Run T18 missed setup by
 99.4 ps at global route with a shared load enable, which put three gates between the pin and
-the enable's buffer tree.
+the enable's buffer tree. The same holds for every other register that
+``arr_tile_ready`` or ``arr_req_valid`` reaches: the request ready, the reservation count, the
+held tiles' pointers and count, and the tile valid are formed for each state of those inputs,
+which then select the result last.
 For the same reason the held places behind both port registers (the tile assembler's held
 tiles and the drain buffer's five entries) are written on every arrival, whether the ready
 takes the row straight to the port register or not. Their clock gates then never wait for a

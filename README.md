@@ -101,6 +101,8 @@ from a report, a review or a failing test. These are the changes since the freez
 | 0fc2a16 | `scan_mode` bypasses the reset synchronizers | T12 sign-off: structure fails on `scan_mode`, read by no logic |
 | 088349a | the partial port's row registers load through an enable multiplexer, not a clock gate | T12 sign-off: setup -38.5 ps at `arr_part_data`, whose registers behind the gate took up to two hold cells an input |
 | bc9ba93 | `arr_tile_ready` selects each tile port register bit's next value, formed for both values of the ready, in place of a shared load enable | T18 global route: setup -99.4 ps from `arr_tile_ready` through three gates into the enable's buffer tree (310 endpoints, -27.4 ns TNS) |
+| bfd0a65 | `arr_req_valid` and `arr_tile_ready` select the request ready and the reservation count last, among values formed for each of their states | T19 clock stage: setup -69.9 ps into the ready register, six gates behind `arr_tile_ready`; -49.1 ps into the reservation count |
+| 7ed40b7 | `arr_tile_ready` selects the held tiles' pointers, their count and the port valid last | T19 global route: setup -45.8 ps into the count and the write pointer, with the ready inside their enables |
 
 The testbench, coverage and mutants pass after each (sign-off `--only lock,design,bench,coverage,mutants`).
 
