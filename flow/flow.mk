@@ -135,18 +135,22 @@ bank-eco: bank-route
 	  -- env $(BANK_ENV) $(OPENROAD) flow/eco.tcl
 
 # Closing round on the routed database: the last port, clock edge and slack
-# misses, fixed by targeted edits
+# misses, fixed by targeted edits. The partition's final stage reads the ECO
+# round until a whole sign-off run has judged the closing round (run P7);
+# BANK_ROUTED_STAGE=8_close takes it.
 bank-close: bank-eco
 	@$(STAGE) --name $@ --stamp $(BANK_DIR)/8_close.hash --log $(BANK_DIR)/logs/8_close.log \
 	  $(call stage_inputs,flow/eco_close.tcl $(FLOW_COMMON) $(BANK_SDC) $(BANK_DIR)/8_eco.odb) \
 	  --param THREADS=$(THREADS) --output $(BANK_DIR)/8_close.odb \
 	  -- env $(BANK_ENV) $(OPENROAD) flow/eco_close.tcl
 
-bank-final: bank-close
+BANK_ROUTED_STAGE ?= 8_eco
+BANK_ROUTED_TARGET := $(if $(filter 8_close,$(BANK_ROUTED_STAGE)),bank-close,bank-eco)
+bank-final: $(BANK_ROUTED_TARGET)
 	@$(STAGE) --name $@ --stamp $(BANK_DIR)/final.hash --log $(BANK_DIR)/logs/9_final.log \
-	  $(call stage_inputs,flow/final.tcl scripts/def2gds.py $(FLOW_COMMON) $(BANK_SDC) $(BANK_DIR)/8_close.odb) \
-	  --param THREADS=$(THREADS) --param ROUTED_STAGE=8_close $(foreach file,$(BANK_FINAL),--output $(file)) \
-	  -- env $(BANK_ENV) ROUTED_STAGE=8_close $(OPENROAD) flow/final.tcl
+	  $(call stage_inputs,flow/final.tcl scripts/def2gds.py $(FLOW_COMMON) $(BANK_SDC) $(BANK_DIR)/$(BANK_ROUTED_STAGE).odb) \
+	  --param THREADS=$(THREADS) --param ROUTED_STAGE=$(BANK_ROUTED_STAGE) $(foreach file,$(BANK_FINAL),--output $(file)) \
+	  -- env $(BANK_ENV) ROUTED_STAGE=$(BANK_ROUTED_STAGE) $(OPENROAD) flow/final.tcl
 
 bank-abstract: bank-final
 	@$(STAGE) --name $@ --stamp $(BANK_DIR)/views.hash --log $(BANK_DIR)/logs/views.log \
