@@ -37,6 +37,13 @@ stage             output                                  what the stage does
                                                           repairs antennas; the top's script
                                                           (``route_top.tcl``) stops after twelve
                                                           passes and one antenna round
+``eco``           ``8_eco.odb``                           repairs slew, setup and hold on the
+                                                          extracted route and routes every signal
+                                                          net again on the kept guides (partition)
+``close``         ``8_close.odb``                         targeted edits for the last port-skew,
+                                                          clock-edge and slack misses, then the
+                                                          same route (partition, taken only with
+                                                          ``BANK_ROUTED_STAGE=8_close``)
 ``final``         ``final.odb``, ``final.v``,             extracts the parasitics, times the design
                   ``final.def``, ``final.gds``,           on them, writes the netlist, DEF and SDC,
                   ``final.spef``, ``final.sdc``           and streams out the GDS through KLayout
@@ -49,9 +56,9 @@ stage             output                                  what the stage does
                                                           only)
 ================  ======================================  ==========================================
 
-The top is floorplanned, placed, given its clock tree and routed with the partition's early
-views, so that it can be built while the partition is routed. Its ``final`` stage reads the
-partition's final views and GDS instead, and ``top-abstract`` writes the top's views with the
+The top is floorplanned, placed, given its clock tree and routed with the partition's final
+views, or with its early views (``TOP_BANK_VIEWS=early``) so that it can be built while the
+partition is routed. Its ``final`` stage always reads the partition's final views and GDS, and ``top-abstract`` writes the top's views with the
 partition's Liberty view of the same corner. Each Liberty view is written in an OpenROAD session
 of its own with one corner loaded, from the constraints without port drivers. The views are
 written after the scan stitch, because the top needs the arcs from ``clk_core`` to the
