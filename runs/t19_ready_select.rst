@@ -74,7 +74,9 @@ M4 spacing violations as T17, where ``read_data[0]`` of the builder's upper memo
 stacked memories abut. The final stage read -71.6 / -6,725.7 ps and hold -45.2 /
 -13,263.5 ps on its extraction, with 49,320 cells and 3.7% SLVT.
 
-``signoff run signoff/gs_engine.toml -j 8 --record`` on T19:
+``signoff run signoff/gs_engine.toml -j 8 --record`` on T19 (1 h 37 min, DRC the longest at
+97 min) ends SIGNOFF FAIL: 23 checks pass, DRC and LVS among them, IR drop fails (it had no
+pending row), and slack, clocks, electrical, routing and levels stay open on their rows:
 
 =========================  ===========================================  ===========================
 check                      T19                                          T17
