@@ -125,7 +125,8 @@ issue logic                  top        pair prefetch, bank selection, two repla
 gather crossbar              top        4x4, 64 bits a lane, bank to tile row
 scatter crossbar             top        four partial rows to four banks, two ports a bank
 tile assembler               top        ``TILE_ENTRIES`` entries of tile data, indices, mask and offset
-DMA interface                top        load requests, load steering, drain buffer and drain mux
+DMA interface                top        load requests, load steering, a register slice on the coordinate
+                                        inserts, drain buffer and drain mux
 ring node                    top        ring pass-through and configuration registers on ``clk_ring``
 input rows                   partition  one 256x64 memory, written by the load, read by the gather
 write-combining buffer       partition  ``WCB_ENTRIES`` entries of one output row each

@@ -76,6 +76,8 @@ module dma_interface (
   logic         open_next;
   logic         held_next;
   logic [7:0]   load_row;
+  logic         word_valid;
+  logic         slice_take;
 
   assign accept = dma_ld_valid && dma_ld_ready;
 
@@ -86,11 +88,30 @@ module dma_interface (
   end
 
   // coordinate words of the held beat, one a cycle
-  assign voxel_index  = {beat_number, word_slot};
-  assign insert_valid = beat_held && (voxel_index < {1'b0, tile_voxels});
-  assign insert_coord = beat_data[32 * word_slot +: 27];
-  assign insert_index = voxel_index[9:0];
-  assign beat_done    = beat_held && (word_slot == 3'd7) && (insert_ready || !insert_valid);
+  // Each word passes a pipeline register on its way to the hash table (the insert slice): the
+  // beat register stands over the partition row and the hash table on the west edge, and the
+  // word select and the wire between them did not fit in one cycle (run T20b). The slice takes
+  // a word whenever it is empty or the hash table takes the word it holds, so inserts keep
+  // their rate of one a cycle and arrive one cycle later.
+  assign voxel_index = {beat_number, word_slot};
+  assign word_valid  = beat_held && (voxel_index < {1'b0, tile_voxels});
+  assign slice_take  = !insert_valid || insert_ready;
+  assign beat_done   = beat_held && (word_slot == 3'd7) && (slice_take || !word_valid);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      insert_valid <= 1'b0;
+    end else if (slice_take) begin
+      insert_valid <= word_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (slice_take) begin
+      insert_coord <= beat_data[32 * word_slot +: 27];
+      insert_index <= voxel_index[9:0];
+    end
+  end
 
   assign open_next = load_start || (load_open && !(accept && dma_ld_last));
   assign held_next = (accept && !dma_rq_kind) || (beat_held && !beat_done);
@@ -121,7 +142,7 @@ module dma_interface (
       end
       if (accept) begin
         word_slot <= '0;
-      end else if (beat_held && (insert_ready || !insert_valid)) begin
+      end else if (beat_held && (slice_take || !word_valid)) begin
         word_slot <= word_slot + 3'd1;
       end
       ld_valid <= {4{accept && dma_rq_kind}} & row_fits;
@@ -144,7 +165,8 @@ module dma_interface (
   assign ld_row  = {4{load_row}};
   assign ld_data = beat_data;
 
-  assign load_busy = load_start || dma_rq_valid || load_open || beat_held || (ld_valid != 4'd0);
+  assign load_busy = load_start || dma_rq_valid || load_open || beat_held || insert_valid
+                     || (ld_valid != 4'd0);
 
   // sample the drain start at the pin
   logic       drain_start_q;
