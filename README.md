@@ -100,6 +100,7 @@ from a report, a review or a failing test. These are the changes since the freez
 | bc9ba93 | `arr_tile_ready` selects each tile port register bit's next value, formed for both values of the ready, in place of a shared load enable | T18 global route: setup -99.4 ps from `arr_tile_ready` through three gates into the enable's buffer tree (310 endpoints, -27.4 ns TNS) |
 | bfd0a65 | `arr_req_valid` and `arr_tile_ready` select the request ready and the reservation count last, among values formed for each of their states | T19 clock stage: setup -69.9 ps into the ready register, six gates behind `arr_tile_ready`; -49.1 ps into the reservation count |
 | 7ed40b7 | `arr_tile_ready` selects the held tiles' pointers, their count and the port valid last | T19 global route: setup -45.8 ps into the count and the write pointer, with the ready inside their enables |
+| 2dae806 | the DMA interface passes each coordinate word through a register slice on its way to the hash table (one cycle more per insert, same rate) | T20b global route: setup -68.9 ps from `u_dma.word_slot` through the word select and 88 ps of wire into the hash lane's `entry_q` |
 
 The testbench, coverage and mutants pass after each (sign-off `--only lock,design,bench,coverage,mutants`).
 
