@@ -58,7 +58,7 @@ stage             output                                  what the stage does
 
 The top is floorplanned, placed, given its clock tree and routed with the partition's final
 views, or with its early views (``TOP_BANK_VIEWS=early``) so that it can be built while the
-partition is routed. Its ``final`` stage always reads the partition's final views and GDS, and ``top-abstract`` writes the top's views with the
+partition is routed. Its ``close`` and ``final`` stages always read the partition's final views (and ``final`` its GDS), and ``top-abstract`` writes the top's views with the
 partition's Liberty view of the same corner. Each Liberty view is written in an OpenROAD session
 of its own with one corner loaded, from the constraints without port drivers. The views are
 written after the scan stitch, because the top needs the arcs from ``clk_core`` to the

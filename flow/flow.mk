@@ -259,12 +259,16 @@ top-eco: top-route
 
 # Closing round on the top's detailed route, as the partition's first: slow
 # pins, port-register leaves and clock edges, setup and hold on the extracted
-# wires, and the route made again. TOP_ROUTED_STAGE=8_close takes it.
-top-close: top-route
+# wires, and the route made again. TOP_ROUTED_STAGE=8_close takes it. Like the
+# final stage, it reads the partition's final views whichever views the top
+# was placed and routed with, so that it repairs against the views that
+# sign-off reads (a top routed on the clock-stage views sees the partition's
+# registers about 16 ps later at SS than the final views put them, run T18).
+top-close: top-route bank-abstract
 	@$(STAGE) --name $@ --stamp $(TOP_DIR)/8_close.hash --log $(TOP_DIR)/logs/8_close.log \
-	  $(call stage_inputs,flow/eco_close.tcl $(FLOW_COMMON) $(TOP_SDC) $(TOP_PLAN_VIEWS) $(TOP_DIR)/7_route.odb) \
+	  $(call stage_inputs,flow/eco_close.tcl $(FLOW_COMMON) $(TOP_SDC) $(BANK_VIEWS) $(BANK_LIBS_ALL) $(TOP_DIR)/7_route.odb) \
 	  --param THREADS=$(TOP_ROUTE_THREADS) --output $(TOP_DIR)/8_close.odb \
-	  -- env $(TOP_PLAN_ENV) THREADS=$(TOP_ROUTE_THREADS) CLOSE_SOURCE=7_route CLOSE_ROUTE_PASSES=12 $(OPENROAD) flow/eco_close.tcl
+	  -- env $(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) CLOSE_SOURCE=7_route CLOSE_ROUTE_PASSES=12 $(OPENROAD) flow/eco_close.tcl
 
 # The top's final stage reads its detailed route: an ECO round there routes
 # the whole top again (about 80 minutes), so its last repair is at global
