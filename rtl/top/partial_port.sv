@@ -60,21 +60,46 @@ module partial_port (
     assign part_mask[j] = mask;
   end
 
-  // Decode the rows of each bank before the port register
-  // Each bank's lanes are then driven by that bank's own select registers, and not by a
-  // decoder behind the shared index register. The selects load with the lanes and leave
-  // out arr_part_valid, so only the per-bank valid registers wait for it. A beat taken while
-  // the lanes hold is dropped, because its rows were not loaded.
+  // Register each bank's row matches, and decode the selects behind the register
+  // Each bank's lanes are driven by that bank's own match registers, and not by a decoder
+  // behind the shared index register. The matches load with the lanes and leave out
+  // arr_part_valid, so only the taken register waits for it. A beat taken while the lanes hold
+  // is dropped, because its rows were not loaded.
+  // The first and second rows of a bank were decoded ahead of the register until run T21,
+  // whose global route read -60.5 ps of setup from arr_part_mask and arr_part_index through
+  // seven gates into them. Only the match, two gates from the pins, is now formed ahead of the
+  // register; the selects and the valids are the same functions of the registered matches,
+  // cycle by cycle, as the registered selects and valids were.
+  logic taken;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      taken <= 1'b0;
+    end else begin
+      taken <= accept && enable;
+    end
+  end
+
   for (genvar b = 0; b < 4; b++) begin : g_bank
+    logic [3:0] match_in;
     logic [3:0] match;
     logic [3:0] first;
     logic [3:0] second;
 
-    // Find the first and second row of the beat for this bank
+    // Which rows of the beat go to this bank
     for (genvar j = 0; j < 4; j++) begin : g_match
-      assign match[j] = arr_part_mask[j] && arr_part_index[10*j +: 2] == 2'(b);
+      assign match_in[j] = arr_part_mask[j] && arr_part_index[10*j +: 2] == 2'(b);
     end
 
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        match <= '0;
+      end else if (load) begin
+        match <= match_in;
+      end
+    end
+
+    // The first and second row of the beat for this bank
     assign first[0] = match[0];
     assign first[1] = match[1] && !match[0];
     assign first[2] = match[2] && match[1:0] == 2'b00;
@@ -85,25 +110,10 @@ module partial_port (
     assign second[3] = match[3] && (match[2:0] == 3'b001 || match[2:0] == 3'b010
                                     || match[2:0] == 3'b100);
 
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        part_first[4*b +: 4] <= '0;
-        part_second[3*b +: 3] <= '0;
-      end else if (load) begin
-        part_first[4*b +: 4] <= first;
-        part_second[3*b +: 3] <= second[3:1];
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        part_a_valid[b] <= 1'b0;
-        part_b_valid[b] <= 1'b0;
-      end else begin
-        part_a_valid[b] <= accept && enable && match != 4'b0000;
-        part_b_valid[b] <= accept && enable && second != 4'b0000;
-      end
-    end
+    assign part_first[4*b +: 4] = first;
+    assign part_second[3*b +: 3] = second[3:1];
+    assign part_a_valid[b] = taken && match != 4'b0000;
+    assign part_b_valid[b] = taken && second != 4'b0000;
   end
 
 `ifndef SYNTHESIS
