@@ -101,6 +101,7 @@ from a report, a review or a failing test. These are the changes since the freez
 | bfd0a65 | `arr_req_valid` and `arr_tile_ready` select the request ready and the reservation count last, among values formed for each of their states | T19 clock stage: setup -69.9 ps into the ready register, six gates behind `arr_tile_ready`; -49.1 ps into the reservation count |
 | 7ed40b7 | `arr_tile_ready` selects the held tiles' pointers, their count and the port valid last | T19 global route: setup -45.8 ps into the count and the write pointer, with the ready inside their enables |
 | 2dae806 | the DMA interface passes each coordinate word through a register slice on its way to the hash table (one cycle more per insert, same rate) | T20b global route: setup -68.9 ps from `u_dma.word_slot` through the word select and 88 ps of wire into the hash lane's `entry_q` |
+| 070fdee | the partial port registers each bank's row matches, two gates behind the pins, and decodes the first and second row selects and the valids behind the register (the same outputs cycle by cycle) | T21 global route: setup -60.5 ps from `arr_part_mask` through seven gates into the select registers |
 
 The testbench, coverage and mutants pass after each (sign-off `--only lock,design,bench,coverage,mutants`).
 
