@@ -1,8 +1,8 @@
 name,figure,value
-gs_bank,bench_build_cycles,343878
-gs_bank,bench_cycles,355620
-gs_bank,bench_load_cycles,6634
-gs_bank,bench_pairs_per_cycle,2.838
+gs_bank,bench_build_cycles,343887
+gs_bank,bench_cycles,355625
+gs_bank,bench_load_cycles,6626
+gs_bank,bench_pairs_per_cycle,2.836
 gs_bank,bench_partial_latency_cycles,7
 gs_bank,bench_tile_latency_cycles,6
 gs_bank,cell_area_um2,4208.56
@@ -12,7 +12,7 @@ gs_bank,excepted_endpoints,0
 gs_bank,exceptions,2
 gs_bank,hold_slack_ns,9.5e-05
 gs_bank,period_ns,0.889
-gs_bank,power_mw,67.32
+gs_bank,power_mw,67.3201
 gs_bank,setup_slack_ns,0.004911
 gs_bank,synth_cells,20771
 gs_bank,timed_endpoints,21938
