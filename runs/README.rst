@@ -148,6 +148,16 @@ T20b   9948602   gs_engine   placement      0.0       0.0        --    --       
 T20b   9948602   gs_engine   clock tree     -61.3     -670       -17   --        --     own scan pins moved
 T20b   9948602   gs_engine   global route   -68.9     -539       -15   0         --     u_dma into the hash
                                                                                           table worst
+P8     90b316c   gs_bank     sign-off       +4.9      --         +0.1  --        --     built again on a new
+                                                                                          machine; SIGNOFF PASS
+T21    2dae806   gs_engine   clock tree     -28.4     -1,039     -36   --        --     insert slice; P8
+                                                                                          clock-stage views
+T21    2dae806   gs_engine   global route   -60.5     -3,214     -4.6  0         --     partial selects from
+                                                                                          arr_part_mask worst
+T22    070fdee   gs_engine   clock tree     -38.3     -6,127     -21   --        --     match registers;
+                                                                                          dma_dr_ready worst
+T22    070fdee   gs_engine   global route   -22.2     -1,490     -31   1         --     match into u_bank0
+                                                                                          worst
 =====  ========  ==========  =============  ========  =========  ====  ========  =====  ======================
 
 P3 and T3 were run stage by stage with the flow's scripts at the commit given, the top's clock
@@ -178,6 +188,9 @@ same figures, and T17 run by ``make TOP_BANK_VIEWS=early`` from synthesis to its
 at the same commit, with the partition's clock-stage views (``runs/rebuild_t17.rst``). T17's
 sign-off row gives the worst setup of both modes (the shift mode's reset path; -55.4 ps in
 the functional mode) and its hold at SS.
+P8's machine was replaced before T20b's detailed route ended. P8 was built again by ``make``
+from the committed files on eight threads and signed off again, and T21 and T22 were run by
+``make TOP_BANK_VIEWS=early`` from synthesis on eight threads (``runs/t21_insert_slice.rst``).
 
 Records:
 
@@ -208,6 +221,17 @@ Records:
   whole sign-off run and flat timing, and P7, a trial closing round on the partition.
 * ``top_trunks.rst``: what T15's tile port path really showed (the derate, not the tree),
   and T16, the top with every RTL change after T12, from synthesis to sign-off.
+* ``flat_vs_levels.rst``: flat timing against the levels' runs, pin by pin on two partitions.
+* ``ir_drop.rst``: the top's IR drop, the partition power that each run counted, and the grid
+  trials.
+* ``t20_clock_port.rst``: T20a, the clock port in the middle channel and the partition scan
+  pins over their partitions, to global route.
+* ``p8_closing.rst``: P8, the partition's closing rounds on the routed database and its whole
+  sign-off run.
+* ``t20b_route.rst``: T20b, the top's own scan pins beside their chains and the wider grid, to
+  global route.
+* ``t21_insert_slice.rst``: P8 built again on a new machine and signed off again; T21, the
+  insert slice, and T22, the partial port's match registers, from synthesis.
 
 Pictures: ``gs_engine_t19_route.png`` is T19's final top, drawn the same way. ``gs_engine_t17_route.png`` is T17's final top (``final.def``, with the partition's
 abstract). ``gs_engine_t14_grt.png`` is T14's top after global route, and ``gs_engine_route.png`` is T12's final top (``final.def``, with the partition's

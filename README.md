@@ -17,16 +17,21 @@ The partition `gs_bank` **is signed off**; the top `gs_engine`, and with it the 
 not**. The partition's run P8 (`runs/p8_closing.rst`) takes its ECO round through three closing
 rounds on the routed database, the last of which swaps the threshold voltage of 27 cells and
 keeps every wire, and its whole sign-off run gives `SIGNOFF PASS gs_bank` (28 checks, setup
-+4.9 ps, hold +0.1 ps, port skew 43.5 ps, IR drop 0.66%). The closing rounds are now the
-partition's default flow. The top's last whole sign-off run is still T19's
-(`runs/t19_ready_select.rst`), on the partition of P6: it fails slack (setup -53.1 ps, hold
--59.9 ps), clocks, electrical, routing (2 M4 violations), IR drop (3.00% and 3.36% against 2%)
-and levels. Run T20b (`runs/t20b_route.rst`) builds the top again on P8's views, with the clock
-port in the middle of the south edge, each partition's scan pins over it, the top's own scan
-pins beside their chains and a denser grid (1.93% and 1.65% estimated at its power grid
-stage). At its global route it reads -68.9 ps setup (the DMA's word slot into the hash table,
-across the die) and -14.5 ps hold, with no overflow; its detailed route was started, and it has
-no final layout or sign-off run yet. Flat timing across both levels was last run on T19 with P6.
++4.9 ps, hold +0.1 ps, port skew 43.5 ps, IR drop 0.66%). On a new machine P8 was built again
+by `make` from the committed files, every stage with its earlier figures, and its whole
+sign-off run passed again (`runs/t21_insert_slice.rst`). The top's last whole sign-off run is
+still T19's (`runs/t19_ready_select.rst`), on the partition of P6: it fails slack (setup
+-53.1 ps, hold -59.9 ps), clocks, electrical, routing (2 M4 violations), IR drop (3.00% and
+3.36% against 2%) and levels. T20b's detailed route was lost with its machine. T21 and T22 build
+the top again on P8, with a register slice on the coordinate inserts (the DMA's word slot into
+the hash table, T20b's worst path, is gone) and then the partial port's match registers. At
+their global routes T21 reads -60.5 ps setup and -4.6 ps hold with no overflow, and T22
+-22.2 ps setup and -30.6 ps hold with one gcell over. What binds now is the partial port on
+both sides of its registers and the input ports with a wide fan-out behind them
+(`dma_dr_ready` into the drain data register, `arr_part_*`, `arr_tile_ready`): the input budget
+counts from a reference register's late edge against the capture's early edge, and the 5%
+derate on about 560 ps of clock insertion takes about 55 ps of each such window. Neither run is
+detail-routed; flat timing across both levels was last run on T19 with P6.
 The RTL is frozen (below), and `signoff/pending` lists what is open.
 
 ## Targets and measured results
@@ -56,9 +61,13 @@ described in `runs/`, and `runs/clock_tree.rst` gives the clock tree and hold wo
 
 The main open faults:
 
-- Top: T19's misses stand until a top run is routed and closed on the new floorplan. At T20b's
-  global route the worst path runs from the DMA's word slot in the south band to the hash
-  table's lane on the west edge (-68.9 ps), and hold misses at the array inputs by 14.5 ps.
+- Top: T19's misses stand until a top run is routed and closed on the new floorplan. The DMA's
+  word slot into the hash table (T20b, -68.9 ps) is mended by the insert slice (T21). The input
+  ports with wide fan-outs behind them now bind (T21 and T22, `runs/t21_insert_slice.rst`): the
+  partial selects (-60.5 ps in T21; -22.2 ps in T22 with the match registers, now on the
+  register-to-partition side, and hold -30.6 ps at `arr_part_valid`) and `dma_dr_ready` into
+  the 256 drain data registers (-38.3 ps at T22's clock stage), on top of about 55 ps that
+  the derate takes from each input window on the present clock insertion.
 - Top, IR drop: sign-off reads 3.00% (VDD) and 3.36% (VSS) against 2% in T19, which counted
   each partition at its workload power (runs/ir_drop.rst). T20b's grid reads 1.93% and 1.65%
   at its power grid stage, without the top's own cells.
@@ -74,8 +83,9 @@ Weaknesses found and not yet mended:
 - The partition's hold at SS passes by 0.1 ps (`sc_a_data[194]`), and flat timing has read
   hold inside a partition 4 to 6 ps worse than the partition's own run.
 - The partition's closing rounds route every net again; only the last, threshold-swap round
-  keeps the wires, and the stage hashes of the earlier rounds were written by hand once in
-  this series (runs/p8_closing.rst), so a clean build runs them again.
+  keeps the wires. The stage hashes of the earlier rounds were written by hand once in P8's
+  series (runs/p8_closing.rst); the clean build on a new machine ran those rounds again and
+  repeated their figures (runs/t21_insert_slice.rst).
 - In the four placed contexts of T19 with P6, 317 of 3,860 partition ports break their budget
   at SS (`make budgets-check`), and the port registers stand up to 146.4 ps from the budgets'
   reference registers across the levels (`make port-skew-levels`).
