@@ -247,9 +247,10 @@ pin's wire is bounded by one core period (5 ns in scan shift). The ports behave 
    * - reset
      - behaviour at the ports
    * - ``rst_core_n`` asserted
-     - ``arr_req_ready``, ``arr_part_ready`` and ``dma_ld_ready`` are 0, and
-       ``arr_tile_valid``, ``dma_rq_valid`` and ``dma_dr_valid`` are 0, until the reset has
-       been released inside the partitions.
+     - From the first ``clk_core`` edge after ``rst_core_n`` falls, and until the reset has
+       been released inside the partitions, ``arr_req_ready``, ``arr_part_ready`` and
+       ``dma_ld_ready`` are 0, and ``arr_tile_valid``, ``dma_rq_valid`` and ``dma_dr_valid``
+       are 0.
    * - ``rst_core_n`` released
      - The synchronizer releases the core reset at the second rising edge of ``clk_core`` after
        the pin rises, and the partitions leave reset a few edges later (the interface

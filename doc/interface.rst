@@ -122,7 +122,8 @@ row memory reads one row a cycle, and when its output bank (``out_index[1:0]``) 
 than two pairs of the tile. A stream pair that is not taken is parked in a free replay slot.
 The stream advances only past pairs that were taken or parked, so a pair for which no slot is
 free stays at the head of the stream, and no later pair of the stream is looked at in that
-cycle. Once the tile has four rows, no further pair is looked at. No pair is lost or sent twice.
+cycle. A pair looked at after the tile has four rows is not taken, so it is parked while a
+replay slot is free. No pair is lost or sent twice.
 
 Rows of a tile are filled from row 0 up in the order the pairs were taken, so
 ``arr_tile_mask`` is ``0001``, ``0011``, ``0111`` or ``1111``. Unused rows carry zero data and
@@ -135,7 +136,8 @@ Top-level ports
 port                            dir  width  meaning
 ==============================  ===  =====  =========================================================
 ``clk_core``                    in   1      core clock, 1.125 GHz
-``clk_ring``                    in   1      ring clock, 250 MHz, asynchronous to ``clk_core``
+``clk_ring``                    in   1      ring clock, 250 MHz or slower, at any phase and ratio
+                                            to ``clk_core``
 ``rst_core_n``                  in   1      core reset, asynchronous assert, low active
 ``rst_ring_n``                  in   1      ring reset, asynchronous assert, low active
 ``scan_en``, ``scan_mode``      in   1      scan shift enable and scan test mode
@@ -185,16 +187,18 @@ Array interface
 
 ``arr_req_ready`` is high while a tile entry is free, a gather phase is running and at least one
 pair is ready to issue, so every accepted request receives a tile with at least one row. The
-array must return exactly one partial beat for every tile, with the tile's ``arr_tile_mask``
-and normally with its ``arr_tile_index``, in any order relative to other tiles. The engine adds
-every valid row into the accumulator row that the row's own index names, whatever tile it
-came from. The partial of row ``j`` is the
-array's product of input row ``j`` with its weights for ``arr_tile_offset`` and
+array must return exactly one partial beat for every tile, with the tile's ``arr_tile_mask``, in
+any order relative to other tiles. The index of a valid row may name any output row, but at most
+two valid rows of one beat may name one bank. The engine adds every valid row into the
+accumulator row that the row's own index names, whatever tile it came from. The partial of row
+``j`` is the array's product of input row ``j`` with its weights for ``arr_tile_offset`` and
 ``arr_tile_group``. The engine needs no other signal from the array to know the group.
 
-``arr_part_ready`` comes from a register. It is high only while every bank could take two more
-partials beyond the beat being accepted in that cycle. A partial row ``j`` with ``mask[j]`` low
-is ignored. Two rows of one beat may carry the same output index, and both are added.
+``arr_part_ready`` comes from a register. At each edge ``arr_part_ready`` is set if every bank's
+credit count after the edge is at least 2, or at least 4 if the edge accepts a beat. The count
+takes the rows of a beat at the edge after the beat is accepted. A partial row ``j`` with
+``mask[j]`` low is ignored. Two rows of one beat may carry the same output index, and both are
+added.
 
 DMA interface
 ~~~~~~~~~~~~~
@@ -218,10 +222,13 @@ The drain sends the accumulator rows of voxels 0 to ``VOXELS-1`` in index order,
 beat, and marks the last with ``dma_dr_last``. Each row is cleared as it is read. The drain
 begins after both of these have happened:
 
-* ``dma_dr_start`` has been sampled high at any edge after the tile started (it is
-  remembered), and
+* ``dma_dr_start`` has been sampled high in this tile, and
 * the last gather phase has ended, every partial has been accepted, and every bank reports
   ``ctl_idle``.
+
+A ``dma_dr_start`` sampled at or after the edge at which the tile leaves phase 0, which comes
+before its kind-0 request, is remembered. One sampled earlier, also during the previous tile's
+drain, is not.
 
 Because the drain starts from the registered ``ctl_idle`` of every bank, it never reads a row
 before the row's last write. ``ctl_idle`` of a bank rises at the edge after the bank's last
@@ -245,10 +252,10 @@ bits       field       meaning
 =========  ==========  ===============================================================
 
 A write or read whose ``hop`` is not zero leaves with ``hop - 1``. A write with ``hop`` zero is
-applied and leaves as a write acknowledge with the same address and data. A read with ``hop``
-zero leaves as a read response with the register's value in ``data``. Responses and
-acknowledges pass unchanged. A write to a read-only or unknown address changes nothing and is
-still acknowledged. A read of an unknown address returns zero.
+applied and leaves as a write acknowledge with the same hop, address and data. A read with
+``hop`` zero leaves as a read response with the same hop and address and the register's value in
+``data``. Responses and acknowledges pass unchanged. A write to a read-only or unknown address
+changes nothing and is still acknowledged. A read of an unknown address returns zero.
 
 =========  ===========  ======  =======  =========================================================
 address    name         access  reset    meaning
@@ -256,17 +263,21 @@ address    name         access  reset    meaning
 0x00       ``CTRL``     W       0        bit 0 ``START``: request a tile start; reads as zero
 0x01       ``VOXELS``   RW      0x0400   bits 10:0, voxels in the tile, 1 to 1024
 0x02       ``GROUPS``   RW      0x0001   bits 4:0, input channel groups, 1 to 16
-0x10       ``STATUS``   R       0        bit 0 busy, bit 1 done, bits 7:4 phase, bit 8 configured
-0x11       ``RUNS``     R       0        bits 4:0, rulebook runs of the last tile
-0x12       ``PAIRS``    R       0        bits 14:0, rulebook pairs of the last tile
+0x10       ``STATUS``   R       0        bit 0 busy (the phase is not 0), bit 1 done, bits 7:4
+                                         phase, bit 8 configured
+0x11       ``RUNS``     R       0        bits 4:0, rulebook runs of the running tile from the
+                                         end of its count pass, otherwise of the last tile
+0x12       ``PAIRS``    R       0        bits 14:0, rulebook pairs of the running tile from the
+                                         end of its count pass, otherwise of the last tile
 0x13       ``TILES``    R       0        tiles finished since the core reset, modulo 2\ :sup:`16`
 =========  ===========  ======  =======  =========================================================
 
-``VOXELS`` values above 1024 are taken as 1024 and 0 as 1. ``GROUPS`` values above 16 are
-taken as 16 and 0 as 1. The ``STATUS`` phase codes are 0 idle, 1 clear, 2 coordinate load,
-3 count, 4 place, 5 feature load, 6 gather-scatter, 7 wait for drain, 8 drain. ``done`` is set
-when the last drain beat is sent and cleared at the next tile start. ``configured`` is set once
-the core holds a configuration transfer received after its reset.
+``VOXELS`` values above 1024 are taken as 1024 and 0 as 1. ``GROUPS`` values above 16 are taken
+as 16 and 0 as 1. A read returns the bits written, and the clamp is applied when a tile starts.
+The ``STATUS`` phase codes are 0 idle, 1 clear, 2 coordinate load, 3 count, 4 place, 5 feature
+load, 6 gather-scatter, 7 wait for drain, 8 drain. ``done`` is set when the last drain beat is
+sent and cleared at the next tile start. ``configured`` is set once the core holds a
+configuration transfer received after its reset.
 
 Configuration and status crossings
 ----------------------------------
@@ -276,7 +287,9 @@ The configuration crosses from ``clk_ring`` to ``clk_core`` as one transfer of
 acknowledge up, request down, acknowledge down), each handshake line through a two-flop
 synchronizer. The ring node starts a transfer after every register write, once the previous
 handshake has completed. Writes that arrive during a handshake are kept in the registers and go
-out in the next transfer, so no write is lost and the last value written always arrives.
+out in the next transfer, so no write is lost and the last value written always arrives. A
+write that reaches the node within 9 ``clk_ring`` cycles after a ``START`` write can go out with
+the ``START``, so write the next tile's ``VOXELS`` and ``GROUPS`` after that.
 
 The core captures every transfer into a pending copy and acknowledges it at once, busy or
 not. A transfer with ``START`` set starts a tile if the core is idle. If a tile is running, the
@@ -299,10 +312,10 @@ second edge that samples ``rst_n`` low, and the partition leaves reset one edge 
 rises, at the edge after which the top's ports become ready. The copy for each unit keeps the reset's buffer tree inside the
 cycle, ahead of the clock gates, which take the reset in their enables.
 
-While the core reset is asserted, and until it has been released inside the partitions,
-``arr_req_ready``, ``arr_part_ready`` and ``dma_ld_ready`` are 0 and ``arr_tile_valid``,
-``dma_rq_valid`` and ``dma_dr_valid`` are 0. While the ring reset is asserted,
-``ring_out_valid`` is 0 and arriving words are dropped.
+From the first ``clk_core`` edge after ``rst_core_n`` falls, and until the reset has been
+released inside the partitions, ``arr_req_ready``, ``arr_part_ready`` and ``dma_ld_ready`` are 0
+and ``arr_tile_valid``, ``dma_rq_valid`` and ``dma_dr_valid`` are 0. While the ring reset is
+asserted, ``ring_out_valid`` is 0 and arriving words are dropped.
 
 The handshake logic of both crossings on both sides is reset by either reset, through a
 synchronized copy of the other domain's reset, so a crossing never holds half a handshake
@@ -326,8 +339,11 @@ core reset alone         The running tile is abandoned, the held start is droppe
                          transfer from before the reset reaches the next tile.
 ring reset alone         The ring registers return to their defaults and the ring node sends them once
                          without ``START``. The core takes them into its pending copy, so a running
-                         tile finishes with its own copy and the next start uses the defaults unless
-                         they are written again. The core sends its status again after the reset.
+                         tile finishes with its own copy and a later start uses the defaults unless
+                         they are written again. A start already held in the core is kept. It runs
+                         with the defaults if the running tile ends after the core has taken them,
+                         and otherwise with the pending copy from before the reset. The core sends
+                         its status again after the reset.
 =======================  ==============================================================================
 
 A port accepts a transfer in the first cycle after its domain's reset ends: a ring word in the

@@ -180,9 +180,9 @@ Issue logic:
 
 Credits:
 
-6. The top takes one credit for each valid row of an accepted partial beat. ``arr_part_ready``
-   for the next cycle is high only if every bank's count after this edge, with this beat
-   taken and the credits arriving at this edge added, is at least 2.
+6. The top takes one credit for each valid row of an accepted partial beat, at the edge after
+   the beat is accepted. At each edge ``arr_part_ready`` is set if every bank's credit count
+   after the edge is at least 2, or at least 4 if the edge accepts a beat.
 7. ``sc_credit`` is registered in the bank and counts the partials of the cycle that went to
    the read address register, the partials merged, and the entry drained (0 to 3). The top adds
    it at the next edge.

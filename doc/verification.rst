@@ -61,9 +61,9 @@ Checks in every run
   and no drain beat comes before ``dma_dr_start``.
 * ``STATUS``, ``RUNS``, ``PAIRS`` and ``TILES`` read as expected after the tile.
 * A tile, request or drain beat stays in place until it is taken.
-* From the second ``clk_core`` edge of a core reset, ``arr_req_ready``, ``arr_part_ready``,
-  ``dma_ld_ready``, ``arr_tile_valid``, ``dma_rq_valid`` and ``dma_dr_valid`` are 0. From the second
-  ``clk_ring`` edge of a ring reset, ``ring_out_valid`` is 0.
+* From the first ``clk_core`` edge after ``rst_core_n`` falls, ``arr_req_ready``,
+  ``arr_part_ready``, ``dma_ld_ready``, ``arr_tile_valid``, ``dma_rq_valid`` and ``dma_dr_valid``
+  are 0. From the second ``clk_ring`` edge of a ring reset, ``ring_out_valid`` is 0.
 * Every ring word leaves exactly one ``clk_ring`` cycle after it arrives, with the hop counted
   down, the write acknowledged or the read answered, and no other word appears.
 * A partial beat waits at most 20,000 cycles, a load beat as long.
@@ -662,13 +662,12 @@ run also fails when the ring does not acknowledge the three writes or no load re
 ``START``. The bank run fails when a gather or drain returns fewer than 32 rows, when the credits do
 not all come back, or when ``ctl_idle`` stays low for 400 cycles after the clear or the scatter.
 
-Note that the interface specification asks for the six core ports to be 0 while the core reset
-is asserted. Every port register has a synchronous reset behind ``reset_sync``, so a port is 0 from
-the first rising ``clk_core`` edge after ``rst_core_n`` falls, and before that edge it keeps its
-previous value, which is unknown after power-up. The check starts at that edge. The same holds for
-``ring_out_valid`` and ``clk_ring``. The interface specification gives no reset value for the
-partition ports, and the check holds ``sc_credit``, ``ga_data_valid`` and ``dr_valid`` to the same
-rule as the top's ports.
+Every port register has a synchronous reset behind ``reset_sync``, so a port is 0 from the first
+rising ``clk_core`` edge after ``rst_core_n`` falls, as the interface specification states, and
+before that edge it keeps its previous value, which is unknown after power-up. The check starts at
+that edge. The same holds for ``ring_out_valid`` and ``clk_ring``. The interface specification
+gives no reset value for the partition ports, and the check holds ``sc_credit``, ``ga_data_valid``
+and ``dr_valid`` to the same rule as the top's ports.
 
 Icarus prints "sorry: constant selects in always_* processes are not fully supported" 22 times,
 for 16 lines of ``always_comb`` blocks in six files of rtl/top/ (working tree after commit
