@@ -25,7 +25,8 @@ source constraints/gs_engine.ports.sdc
 # Ring to core crossings
 # Configuration reaches the core only as a held register bank behind a request
 # toggle with a two-flop synchronizer. One core period bounds every such path,
-# so a held word settles before its toggle leaves the synchronizer.
+# so a held word settles before its toggle leaves the synchronizer. The ring
+# side's handshake reset crosses to the core side's reset through two flops.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
 # The two clocks are asynchronous, so no hold relation exists between them.
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
@@ -38,9 +39,12 @@ set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
 
 # Asynchronous resets
-# Each reset input reaches only reset synchronizers, one in each clock domain,
-# which take its release on two edges of their own clock; the test-mode bypass
-# behind them is held off by scan_mode. One core period bounds the wire to them.
+# Each reset input reaches only reset synchronizers (rst_core_n one in each
+# clock, rst_ring_n one in clk_ring), which take its release on two edges of
+# their own clock; the test-mode bypass behind them is held off by scan_mode.
+# A synchronizer asserts at once, so the logic behind it is that clock's own,
+# or, for the core reset's ring copy, two more clk_ring flops ahead of the
+# crossings. One core period bounds the wire to them.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}]
 # An asynchronous input has no hold relation to either clock.
 set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]

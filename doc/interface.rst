@@ -317,9 +317,15 @@ released inside the partitions, ``arr_req_ready``, ``arr_part_ready`` and ``dma_
 and ``arr_tile_valid``, ``dma_rq_valid`` and ``dma_dr_valid`` are 0. While the ring reset is
 asserted, ``ring_out_valid`` is 0 and arriving words are dropped.
 
-The handshake logic of both crossings on both sides is reset by either reset, through a
-synchronized copy of the other domain's reset, so a crossing never holds half a handshake
-across a reset.
+The handshake logic of both crossings is reset by either reset, and every flop of a crossing
+sees its reset at an edge of its own clock. The ring side is reset by the ring reset, or by
+the core reset's ring copy after two ``clk_ring`` flops. The core side is reset by a
+``clk_ring`` register of the ring side's reset, after two ``clk_core`` flops, so it stops after
+the ring side and leaves reset after it. The held register banks are not reset, since the other side reads
+them only under the request. After a core reset the core takes no configuration transfer until
+it has seen the ring side's handshake reset rise and fall, so a transfer raised before the ring
+node saw the core reset is never taken. A crossing therefore never holds half a handshake
+across a reset, and a transfer is taken whole or not at all.
 
 In scan test mode (``scan_mode`` at 1) the synchronizers are bypassed. Each synchronized reset
 then follows its pin directly, because the synchronizers' flops have an asynchronous reset and

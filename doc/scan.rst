@@ -52,7 +52,7 @@ path keeps its polarity, because ``SDFH`` and ``DFFHQN`` both drive ``QN`` from 
 Flops outside the chains
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-No scan flop of the kit has an asynchronous reset, so the eight flops inside the four
+No scan flop of the kit has an asynchronous reset, so the six flops inside the three
 ``reset_sync`` wrappers of the top keep their ``DFFASRHQNx1`` and stay out of the chains:
 
 =============================  ========================================
@@ -61,7 +61,6 @@ wrapper                        flops
 ``u_core_reset``               ``first_stage``, ``reset_out_n``
 ``u_core_reset_ring``          ``first_stage``, ``reset_out_n``
 ``u_ring_reset``               ``first_stage``, ``reset_out_n``
-``u_ring_reset_core``          ``first_stage``, ``reset_out_n``
 =============================  ========================================
 
 With ``rst_core_n`` and ``rst_ring_n`` held high, their outputs are high two edges after the

@@ -78,19 +78,19 @@ reason = "the scan stitcher puts a lockup latch where a chain passes from clk_ri
 # Crossings between the ring and core clocks
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_config_crossing.request", "u_config_crossing.acknowledge", "u_status_crossing.request", "u_status_crossing.acknowledge"]
-reason = "request and acknowledge levels of the two four-phase handshakes, each taken through a two-flop bit_sync in the other clock"
+from = ["u_config_crossing.request", "u_config_crossing.acknowledge", "u_status_crossing.request", "u_status_crossing.acknowledge", "ring_handshake_echo"]
+reason = "request and acknowledge levels of the two four-phase handshakes, each taken through a two-flop bit_sync in the other clock, and the ring side's handshake reset, registered in clk_ring and taken through two clk_core flops to reset the core side"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_config_crossing.hold_start", "u_config_crossing.hold_voxels", "u_config_crossing.hold_groups", "u_status_crossing.hold_status"]
-reason = "held register banks, stable from a cycle before the request rises until the acknowledge returns, loaded on the other side only under the synchronized request"
+reason = "held register banks, stable from a cycle before the request rises until the acknowledge returns, loaded on the other side only under the synchronized request; no reset clears them, and the load enable and transfer_valid are formed from registers of the loading clock alone, so a reset of either domain lets a bank be taken whole or not at all"
 
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["rst_core_n", "rst_ring_n"]
-reason = "each asynchronous reset reaches only reset_sync chains, one in each clock that it resets"
+reason = "each asynchronous reset reaches only reset_sync chains: rst_core_n one in clk_core and one in clk_ring, rst_ring_n one in clk_ring; the core reset's clk_ring copy passes two more clk_ring flops before the ring side's crossing logic, and the ring reset reaches clk_core logic only through the ring side's registered handshake reset and a two-flop synchronizer"
 
 [[crossing]]
 scheme = "other"

@@ -49,9 +49,6 @@ module config_crossing (
       dirty         <= 1'b1;
       start_pending <= 1'b0;
       request       <= 1'b0;
-      hold_start    <= 1'b0;
-      hold_voxels   <= '0;
-      hold_groups   <= '0;
     end else begin
       dirty         <= register_write || (dirty && !capture);
       start_pending <= start_write || (start_pending && !capture);
@@ -61,10 +58,7 @@ module config_crossing (
         end
         IDLE: begin
           if (capture) begin
-            send_state  <= RAISE;
-            hold_start  <= start_pending;
-            hold_voxels <= ring_voxels;
-            hold_groups <= ring_groups;
+            send_state <= RAISE;
           end
         end
         RAISE: begin
@@ -89,6 +83,16 @@ module config_crossing (
     end
   end
 
+  // The held bank is read by the core only under the request, so no reset clears it: a
+  // reset of the ring side leaves a bank that the core may still be taking as it was.
+  always_ff @(posedge clk_ring) begin
+    if (!ring_handshake_rst && capture) begin
+      hold_start  <= start_pending;
+      hold_voxels <= ring_voxels;
+      hold_groups <= ring_groups;
+    end
+  end
+
   bit_sync u_acknowledge_sync (
     .clk      (clk_ring),
     .rst      (ring_handshake_rst),
@@ -103,14 +107,36 @@ module config_crossing (
     .data_out (request_core)
   );
 
+  // After a core reset, take no transfer until the ring side's handshake reset has been seen
+  // to assert and release, so that a transfer which the ring side raised before it saw the
+  // core reset, a START among them, is never taken. The ring side's reset always outlasts the
+  // core's own (core_rst), so ring_reset_seen records it whether it rises before or after.
+  logic ring_wait;
+  logic ring_reset_seen;
+  logic take;
+
+  always_ff @(posedge clk_core) begin
+    if (core_rst) begin
+      ring_wait       <= 1'b1;
+      ring_reset_seen <= core_handshake_rst;
+    end else begin
+      ring_reset_seen <= ring_reset_seen || core_handshake_rst;
+      if (ring_reset_seen && !core_handshake_rst) begin
+        ring_wait <= 1'b0;
+      end
+    end
+  end
+
+  assign take = request_core && !acknowledge && !ring_wait;
+
   // acknowledge every transfer at once
   always_ff @(posedge clk_core) begin
     if (core_handshake_rst) begin
       acknowledge    <= 1'b0;
       transfer_valid <= 1'b0;
     end else begin
-      transfer_valid <= request_core && !acknowledge;
-      if (request_core && !acknowledge) begin
+      transfer_valid <= take;
+      if (take) begin
         acknowledge <= 1'b1;
       end else if (!request_core && acknowledge) begin
         acknowledge <= 1'b0;
@@ -119,13 +145,14 @@ module config_crossing (
   end
 
   // The held bank is stable from one ring cycle before the request rises until the
-  // acknowledge returns, so it is sampled here without a synchronizer.
+  // acknowledge returns, so it is sampled here without a synchronizer. Every term of the
+  // load enable, and of transfer_valid, is a clk_core register.
   always_ff @(posedge clk_core) begin
     if (core_rst) begin
       transfer_start  <= 1'b0;
       transfer_voxels <= 11'h400;
       transfer_groups <= 5'h01;
-    end else if (request_core && !acknowledge && !core_handshake_rst) begin
+    end else if (take && !core_handshake_rst) begin
       transfer_start  <= hold_start;
       transfer_voxels <= hold_voxels;
       transfer_groups <= hold_groups;

@@ -52,11 +52,13 @@ module gs_engine (
   logic       core_reset_n;
   logic       ring_reset_n;
   logic       core_reset_ring_n;
-  logic       ring_reset_core_n;
   logic       core_reset_sync_n;
   logic       ring_reset_sync_n;
   logic       core_reset_ring_sync_n;
-  logic       ring_reset_core_sync_n;
+  logic       core_reset_ring_meta;
+  logic       core_reset_ring_rst;
+  logic       ring_handshake_echo;
+  logic       ring_handshake_core_meta;
   logic       ring_rst;
   logic       core_handshake_rst;
   logic       ring_handshake_rst;
@@ -88,12 +90,6 @@ module gs_engine (
     .reset_out_n (core_reset_ring_sync_n)
   );
 
-  reset_sync u_ring_reset_core (
-    .clk         (clk_core),
-    .reset_in_n  (rst_ring_n),
-    .reset_out_n (ring_reset_core_sync_n)
-  );
-
   // In scan test mode each synchronized reset comes from its pin
   // The synchronizers' flops have an asynchronous reset and are left out of the scan chains,
   // so in test mode the tester controls the logic behind them through the reset pins.
@@ -101,7 +97,6 @@ module gs_engine (
   assign core_reset_n      = scan_mode ? rst_core_n : core_reset_sync_n;
   assign ring_reset_n      = scan_mode ? rst_ring_n : ring_reset_sync_n;
   assign core_reset_ring_n = scan_mode ? rst_core_n : core_reset_ring_sync_n;
-  assign ring_reset_core_n = scan_mode ? rst_ring_n : ring_reset_core_sync_n;
 
   // Register one copy of the core reset for every unit and every partition
   // Each copy is placed near its own flops, so no single buffer tree spans the die. The keep
@@ -151,8 +146,27 @@ module gs_engine (
   assign dma_port_rst       = dma_rst || !core_reset_n;
   assign gather_port_rst    = gather_rst || !core_reset_n;
   assign ring_rst           = !ring_reset_n;
-  assign core_handshake_rst = crossing_rst || !ring_reset_core_n;
-  assign ring_handshake_rst = ring_rst || !core_reset_ring_n;
+
+  // Handshake resets of the two crossings
+  // The core reset's ring copy asserts at once, at a time unrelated to clk_ring, so it passes
+  // two clk_ring flops before the ring side sees it. The ring side's handshake reset is the
+  // ring reset or that registered copy, and leaves reset with the ring node, so a write in the
+  // first ring cycle after a ring reset joins the transfer that the reset leaves due. The core
+  // side of both crossings is reset by a registered copy of the ring side's handshake reset,
+  // taken through two clk_core flops, so it stops after the ring side and is released after
+  // it. Every flop of a crossing thus sees its reset at an edge of its own clock.
+  always_ff @(posedge clk_ring) begin
+    core_reset_ring_meta <= !core_reset_ring_n;
+    core_reset_ring_rst  <= core_reset_ring_meta;
+    ring_handshake_echo  <= ring_handshake_rst;
+  end
+
+  assign ring_handshake_rst = ring_rst || core_reset_ring_rst;
+
+  always_ff @(posedge clk_core) begin
+    ring_handshake_core_meta <= ring_handshake_echo;
+    core_handshake_rst       <= ring_handshake_core_meta;
+  end
 
   // ring node and crossings
   logic        register_write;

@@ -37,10 +37,9 @@ module status_crossing (
 
   always_ff @(posedge clk_core) begin
     if (core_handshake_rst) begin
-      send_state  <= PAUSE;
-      resend      <= 1'b1;
-      request     <= 1'b0;
-      hold_status <= '0;
+      send_state <= PAUSE;
+      resend     <= 1'b1;
+      request    <= 1'b0;
     end else begin
       case (send_state)
         PAUSE: begin
@@ -48,9 +47,8 @@ module status_crossing (
         end
         IDLE: begin
           if (capture) begin
-            send_state  <= RAISE;
-            resend      <= 1'b0;
-            hold_status <= core_status;
+            send_state <= RAISE;
+            resend     <= 1'b0;
           end
         end
         RAISE: begin
@@ -72,6 +70,14 @@ module status_crossing (
           send_state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // The held status is read by the ring side only under the request, so no reset clears it:
+  // a reset leaves a word that the ring side may still be taking as it was.
+  always_ff @(posedge clk_core) begin
+    if (!core_handshake_rst && capture) begin
+      hold_status <= core_status;
     end
   end
 
