@@ -4,13 +4,17 @@ SHELL := /bin/bash
 THREADS ?= 8
 export TMPDIR := /tmp
 
-.PHONY: all bench model model-test lint ci signoff-bank signoff-top signoff fourstate clean
+.PHONY: all bench skew model model-test lint ci signoff-bank signoff-top signoff fourstate clean
 
 all: bench
 
 # testbench on the RTL, every run
 bench:
 	tb/run_bench.sh
+
+# reset skew run on the configuration crossing
+skew:
+	tb/skew/run_skew.sh
 
 # protocol models, outside CI
 model:

@@ -24,6 +24,8 @@ tb/dma_model.sv            ``dma_model``       load requests and beats, ``dma_dr
 tb/ring_master.sv          ``ring_master``     ring words, the node's one-cycle answer, register access
 tb/gs_engine_tb.sv         ``gs_engine_tb``    clocks, resets, port rules, the twelve runs, figures
 tb/run_bench.sh                                builds with Verilator into build/bench/ and runs the list
+tb/skew/run_skew.sh                            runs ``reset_skew`` on a crossing whose capture flag sees its
+                                               reset late (see Reset skew)
 =========================  ==================  ==============================================================
 
 Compile the package first and the top last. The bench reads tests/cases/workload_coords.hex and
@@ -473,6 +475,16 @@ address as 24, the lone port-b partial as 99, and 23).
      - equivalent
      - the hash table reads ``search_offset_a`` only with ``search_start``, in the cycle after the launch. The pick state sets the first offset at least two cycles before the launch, so both designs hold the same value in that cycle
 
+The draw on the RTL of the reset crossing mend (commit 0b56531, ``signoff run
+signoff/gs_engine.toml -j 3 --only lock,design,bench,coverage,mutants``) gives 28 of 30 and 19 of
+20. Mutants 9 and 100 are proved equivalent, and 96 survives as above. Mutant 23 is the clear
+address bit that was 22 above. The new survivor, mutant 19, holds ``!core_handshake_rst`` in the
+load enable of the status crossing's ``hold_status`` at 0, so the core loads the held status
+also in the cycles of its handshake reset. The core side's handshake reset rises only after the
+ring side's, and falls after it, and in between the ring side takes no request. The first capture
+after the reset loads the word again, so no port can tell the mutant apart. This rests on that
+reasoning, not on a proof, because the check did not decide it across the two clocks.
+
 Each new case was also seen to fail on a copy of the RTL in /tmp with the fault made by hand,
 built with ``BENCH_DESIGN`` and ``BENCH_BUILD``. A bank fault was put in ``u_bank0`` only,
 through a parameter of that copy. The same copy with mutant 106 passes ``reset_core``, as the
@@ -515,6 +527,40 @@ What is not covered
 * Scan mode is held off. Verilator has two states, so the checks for unknown outputs take effect
   only in the four-state check below.
 * The rates and latencies come from seed 1 only.
+
+Reset skew
+----------
+
+A reset copy that asserts asynchronously can reach two flops of a running domain at different
+edges, which no zero-delay simulation shows. ``tb/skew/run_skew.sh`` therefore builds the bench
+once with a skewed configuration crossing and once with the crossing as written, and runs
+``+test=reset_skew`` on each. It reads ``config_crossing`` with Yosys (``proc`` only), gives the
+input cone of ``transfer_valid`` its own copy of ``core_handshake_rst``, 100 ps late
+(``SKEW_DELAY_PS``), and writes the module back. ``tb/skew/skew_cone.py`` finds the cone from
+the flop and the port names alone, so the same script serves every version of the crossing.
+Give another RTL folder as the argument, for example an export of an older commit.
+
+The run is not among the twelve of the sign-off configuration. It uses the ports only. Each of
+its 36 attempts runs an 8-voxel ``START`` tile to its end, writes ``VOXELS``, and drops
+``rst_ring_n`` 50 ps before one of the 18 core edges that follow the write (four ring cycles),
+with the write once in each half of a core period. It then checks that no load request appears,
+``STATUS`` reads 0x0102 and ``TILES`` is unchanged. The script ends non-zero if either build
+fails a run.
+
+==========================================  ==========  ==================================================================
+RTL                                         crossing    result
+==========================================  ==========  ==================================================================
+0f080bb, before the reset crossing mend     skewed      attempts 12 and 30 fail: load request of kind 0, STATUS 0x0121
+0f080bb                                     as written  pass, 36 of 36
+0b56531                                     skewed      pass, 36 of 36
+0b56531                                     as written  pass, 36 of 36
+==========================================  ==========  ==================================================================
+
+The skewed build of 0f080bb with a 0 ps delay passes, so the failure comes from the delay and
+not from the Yosys round trip. A spurious tile is not counted in ``TILES`` here, because the
+DMA model never serves its coordinate load, so the run shows it as the load request and the busy
+``STATUS``. Only the cone of ``transfer_valid`` is skewed. The other crossing flops, the status
+crossing and the core reset's ring copy are not skewed by this run.
 
 Design assertions
 -----------------

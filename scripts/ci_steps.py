@@ -25,6 +25,7 @@ LANES = {
                                             "--only", "lock,design,bench,coverage,mutants", "--out", "build/signoff/ci_gs_bank"]),
     ],
     "top": [
+        ("reset skew run", ["tb/skew/run_skew.sh"]),
         ("top function and mutants", ["signoff", "run", "signoff/gs_engine.toml", "-j", "3",
                                       "--only", "lock,design,bench,coverage,mutants", "--out", "build/signoff/ci_gs_engine"]),
     ],

@@ -1127,6 +1127,133 @@ module gs_engine_tb;
     check_register(REG_GROUPS, 16'h0003, "GROUPS written after the second ring reset");
   endtask
 
+  // Ring reset against the configuration capture
+  // The ring reset falls this long before a core edge. The skewed build delays the reset branch
+  // of the capture flag by twice as much, so the fall reaches the capture enables before the
+  // edge and the flag after it.
+  localparam real SKEW_LEAD_NS = 0.05;
+  localparam int SKEW_RING_CYCLES = 4;
+
+  bit skew_watch = 0;
+  int skew_request_cycle = -1;
+  logic skew_request_kind = 0;
+
+  always @(posedge clk_core)
+    if (skew_watch && dma_rq_valid === 1'b1 && skew_request_cycle < 0) begin
+      skew_request_cycle = core_cycle;
+      skew_request_kind = dma_rq_kind;
+    end
+
+  task automatic test_reset_skew();
+    realtime first_edge;
+    realtime core_period;
+    realtime ring_period;
+    realtime write_edge;
+    realtime drop_time;
+    real phase;
+    int window;
+    int attempts;
+    int attempt;
+    int tiles;
+    int drop_cycle;
+    int start_cycle;
+    int request_delay;
+    logic [15:0] status;
+    logic [15:0] tile_count;
+    string line;
+    string outcome;
+
+    // Measure the core period as simulated
+    @(posedge clk_core);
+    first_edge = $realtime;
+    repeat (100)
+      @(posedge clk_core);
+    core_period = ($realtime - first_edge) / 100.0;
+    ring_period = 2.0 * RING_HALF_NS;
+
+    // Try every core edge of the few ring cycles in which the capture can follow the write, once
+    // with the write in each half of a core period, because the capture edge moves by one when the
+    // phase crosses a synchronizer edge.
+    window = int'($ceil(SKEW_RING_CYCLES * ring_period / core_period));
+    attempts = 2 * window;
+    $display("reset_skew: core period %0.3f ns, %0d core edges after each write, %0d attempts, reset %0.0f ps before the edge",
+             core_period, window, attempts, 1000.0 * SKEW_LEAD_NS);
+
+    place_box(0, 8, 20, 30, 40, 2, 2, 0);
+    tiles = 0;
+    attempt = 0;
+    for (int half = 0; half < 2; half++)
+      for (int target = 1; target <= window; target++) begin
+        attempt++;
+
+        // Run a started tile to its end, so the core holds a START transfer
+        tiles++;
+        prepare_tile(8, 1, $sformatf("reset_skew start tile %0d", attempt));
+        configure(8, 1);
+        start_tile();
+        start_cycle = core_cycle;
+        wait_drain(drains_done + 1);
+        check_tile_record();
+        check_done_registers(tiles);
+        request_delay = coord_request_edge - start_cycle;
+        skew_request_cycle = -1;
+        skew_watch = 1;
+
+        // Pick a ring edge whose write is sampled in the wanted half of a core period
+        do begin
+          @(posedge clk_ring);
+          #0.5;
+          write_edge = $realtime - 0.5 + 2.0 * ring_period;
+          phase = first_edge + ($floor((write_edge - first_edge) / core_period) + 1.0) * core_period - write_edge;
+        end while ((phase < core_period / 2.0) != (half == 0));
+
+        // Write VOXELS and wait for the edge that samples it
+        void'(u_ring.send({RING_WRITE, 6'd0, REG_VOXELS, 16'd8}, 0, 0));
+        @(posedge clk_ring iff (ring_in_valid === 1'b1 && ring_in_data[23:16] == REG_VOXELS));
+        if ($realtime != write_edge)
+          report_error($sformatf("VOXELS write sampled at %0.3f ns, expected %0.3f ns", $realtime, write_edge));
+
+        // Drop the ring reset just before the chosen core edge, hold it and release it
+        drop_time = write_edge + phase + (target - 1) * core_period - SKEW_LEAD_NS;
+        if (drop_time > $realtime)
+          #(drop_time - $realtime);
+        rst_ring_n = 0;
+        drop_cycle = core_cycle;
+        wait_ring(3);
+        #0.9;
+        rst_ring_n = 1;
+        writes_since_reset = 0;
+
+        // Check that no tile started, once the ring node has resent its defaults and a tile
+        // started by the capture would have sent its coordinate request
+        wait_ring(64);
+        while (core_cycle < drop_cycle + request_delay + 64)
+          @(posedge clk_core);
+        read_register(REG_STATUS, status);
+        read_register(REG_TILES, tile_count);
+        skew_watch = 0;
+        outcome = "";
+        if (skew_request_cycle >= 0)
+          outcome = $sformatf("load request of kind %0d at core cycle %0d, ", skew_request_kind, skew_request_cycle);
+        if (status != STATUS_DONE)
+          outcome = {outcome, $sformatf("STATUS %h, expected %h, ", status, STATUS_DONE)};
+        if (tile_count != 16'(tiles))
+          outcome = {outcome, $sformatf("TILES %0d, expected %0d, ", tile_count, tiles)};
+        line = $sformatf("reset_skew attempt %0d of %0d: write at %0.3f ns, core edge %0.3f ns later, ring reset at core cycle %0d, %0.0f ps before core edge %0d after the write",
+                         attempt, attempts, write_edge, phase, drop_cycle, 1000.0 * SKEW_LEAD_NS, target);
+        if (outcome == "") begin
+          $display("%s: no start, STATUS %h, TILES %0d", line, status, tile_count);
+        end else begin
+          report_error({line, ": ", outcome.substr(0, outcome.len() - 3)});
+
+          // Reset the core to clear the started tile, since the next attempt needs an idle engine
+          pulse_core_reset(12);
+          wait_status(STATUS_IDLE, "after the core reset that clears the started tile");
+          tiles = 0;
+        end
+      end
+  endtask
+
   task automatic test_faces();
     // pairs across a face would wrap from 511 to 0
     place(0, 0, 100, 100);
@@ -1177,6 +1304,7 @@ module gs_engine_tb;
       "reset_core": test_reset_core();
       "reset_ring": test_reset_ring();
       "faces": test_faces();
+      "reset_skew": test_reset_skew();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
 

@@ -92,8 +92,11 @@ Weaknesses found and not yet mended:
 - The project's own IR sum uses a 10 x 5 bump array of its own, not sign-off's bump points.
 - The floorplan check reads the placement, before the top's own scan pins move beside their
   chains, so it does not check their final places.
-- The top's mutants check leaves two survivors that no port can tell apart (mutants 22 and 96,
-  doc/verification.rst).
+- The top's mutants check leaves three survivors that no port can tell apart (mutants 19, 23
+  and 96 on 0b56531, doc/verification.rst, Mutants); for 19 this rests on reasoning across the
+  two clocks, not on a proof.
+- The reset skew run skews only the reset branch of `transfer_valid` in the configuration
+  crossing; the other crossing flops and the status crossing are not skewed by any run.
 
 ## RTL freeze
 
@@ -112,6 +115,7 @@ from a report, a review or a failing test. These are the changes since the freez
 | 7ed40b7 | `arr_tile_ready` selects the held tiles' pointers, their count and the port valid last | T19 global route: setup -45.8 ps into the count and the write pointer, with the ready inside their enables |
 | 2dae806 | the DMA interface passes each coordinate word through a register slice on its way to the hash table (one cycle more per insert, same rate) | T20b global route: setup -68.9 ps from `u_dma.word_slot` through the word select and 88 ps of wire into the hash lane's `entry_q` |
 | 070fdee | the partial port registers each bank's row matches, two gates behind the pins, and decodes the first and second row selects and the valids behind the register (the same outputs cycle by cycle) | T21 global route: setup -60.5 ps from `arr_part_mask` through seven gates into the select registers |
+| 0b56531 | each side of both crossings sees its handshake reset at an edge of its own clock: the core reset's ring copy passes two `clk_ring` flops, the core side is reset by a registered copy of the ring side's handshake reset through two `clk_core` flops, the held banks are not reset, and after a core reset the core takes no configuration transfer until the ring side's reset has risen and fallen | the reset skew run (doc/verification.rst, Reset skew) on 0f080bb: a ring reset 50 ps before the capture edge, with the capture flag's reset branch 100 ps late, starts a tile with the previous transfer's `START` (a kind-0 load request, STATUS 0x0121) |
 
 The testbench, coverage and mutants pass after each (sign-off `--only lock,design,bench,coverage,mutants`).
 
@@ -123,8 +127,9 @@ does not contain. `make model` needs Rumur (`apt-get install rumur`).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command that CI runs: lock, model tests, testbench and mutants at both levels, the partition flow through placement with the floorplan check, and the early sign-off runs |
+| `make ci` | the test command that CI runs: lock, model tests, testbench and mutants at both levels, the reset skew run, the partition flow through placement with the floorplan check, and the early sign-off runs |
 | `make bench` | all twelve testbench runs in Verilator |
+| `make skew` | the reset skew run on the configuration crossing, skewed and as written (doc/verification.rst, Reset skew) |
 | `make model` | the two Murphi protocol models and their planted faults |
 | `make model-test` | the reference model's unit tests and the generated test cases |
 | `make bank-final`, `make top-final` | the flow of each level to its GDS (doc/floorplan.rst; eight threads by default) |
