@@ -158,6 +158,9 @@ T22    070fdee   gs_engine   clock tree     -38.3     -6,127     -21   --       
                                                                                           dma_dr_ready worst
 T22    070fdee   gs_engine   global route   -22.2     -1,490     -31   1         --     match into u_bank0
                                                                                           worst
+T23    0b56531   gs_engine   clock tree     -32.0     -935       -11   --        --     reset crossings; P8
+                                                                                          clock-stage views
+T23    0b56531   gs_engine   global route   -34.9     -2,096     -13   1         --     prefetch select worst
 =====  ========  ==========  =============  ========  =========  ====  ========  =====  ======================
 
 P3 and T3 were run stage by stage with the flow's scripts at the commit given, the top's clock
@@ -230,6 +233,8 @@ Records:
   sign-off run.
 * ``t20b_route.rst``: T20b, the top's own scan pins beside their chains and the wider grid, to
   global route.
+* ``t23_reset_crossing.rst``: the reset crossing change and its skew run; P8 built again; T23
+  from synthesis to global route.
 * ``t21_insert_slice.rst``: P8 built again on a new machine and signed off again; T21, the
   insert slice, and T22, the partial port's match registers, from synthesis.
 

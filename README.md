@@ -31,7 +31,10 @@ both sides of its registers and the input ports with a wide fan-out behind them
 (`dma_dr_ready` into the drain data register, `arr_part_*`, `arr_tile_ready`): the input budget
 counts from a reference register's late edge against the capture's early edge, and the 5%
 derate on about 560 ps of clock insertion takes about 55 ps of each such window. Neither run is
-detail-routed; flat timing across both levels was last run on T19 with P6.
+detail-routed; flat timing across both levels was last run on T19 with P6. 0b56531 resets each
+side of both crossings from a register of its own clock, and T23, the first top run on that
+RTL, reads -34.9 ps setup and -12.8 ps hold at its global route with one gcell over
+(`runs/t23_reset_crossing.rst`); it is not detail-routed.
 The RTL is frozen (below), and `signoff/pending` lists what is open.
 
 ## Targets and measured results
