@@ -34,6 +34,7 @@ TOP_GATE_LEAF_SIZE ?= 16
 # shapes more than with the threads), which shortens its first passes; every
 # other stage keeps THREADS.
 TOP_ROUTE_THREADS ?= 14
+TOP_CLOSE_THREADS ?= 7
 # The thread count is a parameter of every stage, so a top run on other
 # threads than the partition's would otherwise run the partition's stages
 # again: TOP_THREADS sets the top's alone.
@@ -264,15 +265,17 @@ top-eco: top-route
 # was placed and routed with, so that it repairs against the views that
 # sign-off reads (a top routed on the clock-stage views sees the partition's
 # registers about 16 ps later at SS than the final views put them, run T18).
+# The round runs on TOP_CLOSE_THREADS, seven by default, so that it can run
+# beside a sign-off run of eight jobs on the detailed route's final layout.
 # The top's tree stage holds its clock cells as well as its clock nets, which
 # the round's clock edits must move: a first session clears that hold
 # (flow/close_top_free.tcl) and writes 7_route_free, which the round reads.
 top-close: top-route bank-abstract
 	@$(STAGE) --name $@ --stamp $(TOP_DIR)/8_close.hash --log $(TOP_DIR)/logs/8_close.log \
 	  $(call stage_inputs,flow/close_top_free.tcl flow/eco_close.tcl $(FLOW_COMMON) $(TOP_SDC) $(BANK_VIEWS) $(BANK_LIBS_ALL) $(TOP_DIR)/7_route.odb) \
-	  --param THREADS=$(TOP_ROUTE_THREADS) --output $(TOP_DIR)/8_close.odb \
+	  --param THREADS=$(TOP_CLOSE_THREADS) --output $(TOP_DIR)/8_close.odb \
 	  -- sh -c 'env $(TOP_ENV) CLOSE_SOURCE=7_route CLOSE_FREED=7_route_free $(OPENROAD) flow/close_top_free.tcl && \
-	    env $(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) CLOSE_SOURCE=7_route_free CLOSE_ROUTE_PASSES=12 $(OPENROAD) flow/eco_close.tcl'
+	    env $(TOP_ENV) THREADS=$(TOP_CLOSE_THREADS) CLOSE_SOURCE=7_route_free CLOSE_ROUTE_PASSES=12 $(OPENROAD) flow/eco_close.tcl'
 
 # The top's final stage reads its detailed route: an ECO round there routes
 # the whole top again (about 80 minutes), so its last repair is at global
