@@ -78,8 +78,8 @@ reason = "the scan stitcher puts a lockup latch where a chain passes from clk_ri
 # Crossings between the ring and core clocks
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_config_crossing.request", "u_config_crossing.acknowledge", "u_status_crossing.request", "u_status_crossing.acknowledge", "ring_handshake_echo"]
-reason = "request and acknowledge levels of the two four-phase handshakes, each taken through a two-flop bit_sync in the other clock, and the ring side's handshake reset, registered in clk_ring and taken through two clk_core flops to reset the core side"
+from = ["u_config_crossing.request", "u_config_crossing.acknowledge", "u_status_crossing.request", "u_status_crossing.acknowledge", "u_config_crossing.send_state[0]"]
+reason = "request and acknowledge levels of the two four-phase handshakes, each taken through a two-flop bit_sync in the other clock, and the ring side's handshake reset, registered in clk_ring and taken through two clk_core flops to reset the core side; that register is ring_handshake_echo in the RTL, and synthesis merges it with the configuration sender's PAUSE state flop, u_config_crossing.send_state[0], which loads the same ring_handshake_rst at every clk_ring edge"
 
 [[crossing]]
 scheme = "qualified"
