@@ -161,6 +161,12 @@ T22    070fdee   gs_engine   global route   -22.2     -1,490     -31   1        
 T23    0b56531   gs_engine   clock tree     -32.0     -935       -11   --        --     reset crossings; P8
                                                                                           clock-stage views
 T23    0b56531   gs_engine   global route   -34.9     -2,096     -13   1         --     prefetch select worst
+T23    0b56531   gs_engine   final          -41.0     -851       -14   --        --     detailed route, 0
+                                                                                          router violations
+T23    0b56531   gs_engine   sign-off       -41.0     -770       -22   --        330    match registers into
+                                                                                          u_bank0; DRC: grid
+P8     0b56531   gs_bank     sign-off       +4.9      --         +0.1  --        --     whole engine bench on
+                                                                                          the new RTL; PASS
 =====  ========  ==========  =============  ========  =========  ====  ========  =====  ======================
 
 P3 and T3 were run stage by stage with the flow's scripts at the commit given, the top's clock
@@ -233,12 +239,14 @@ Records:
   sign-off run.
 * ``t20b_route.rst``: T20b, the top's own scan pins beside their chains and the wider grid, to
   global route.
-* ``t23_reset_crossing.rst``: the reset crossing change and its skew run; P8 built again; T23
-  from synthesis to global route.
+* ``t23_reset_crossing.rst``: the reset crossing change and its skew run; P8 built again and
+  signed off on the new RTL; T23 from synthesis to its whole sign-off run, flat timing and
+  targets.
 * ``t21_insert_slice.rst``: P8 built again on a new machine and signed off again; T21, the
   insert slice, and T22, the partial port's match registers, from synthesis.
 
-Pictures: ``gs_engine_t19_route.png`` is T19's final top, drawn the same way. ``gs_engine_t17_route.png`` is T17's final top (``final.def``, with the partition's
+Pictures: ``gs_engine_t23_route.png`` is T23's final top (``make top-picture``).
+``gs_engine_t19_route.png`` is T19's final top, drawn the same way. ``gs_engine_t17_route.png`` is T17's final top (``final.def``, with the partition's
 abstract). ``gs_engine_t14_grt.png`` is T14's top after global route, and ``gs_engine_route.png`` is T12's final top (``final.def``, with the partition's
 abstract), drawn by the same script. ``gs_bank_place.png`` and ``gs_engine_place.png`` are the globally routed databases
 of runs P3 and T3, drawn by ``scripts/layout_picture.py``. ``gs_bank_route.png`` is P5's final partition.

@@ -9,73 +9,69 @@ crossbars and the tile assembler, and five SRAM macros. Four instances of the ha
 partition `gs_bank` (`u_bank0` to `u_bank3`) each hold one feature bank with its
 write-combining buffer, scatter-add and nine SRAM macros, 41 macros in all.
 
-![Routed top of run T19: the hash table and rulebook memories on the west, the four partitions in a row as outlines, the top's own cells (green) and signal wires by layer in the north and south bands](runs/gs_engine_t19_route.png)
+![Routed top of run T23: the hash table and rulebook memories on the west, the four partitions in a row as outlines, the top's own cells (green) and signal wires by layer in the north and south bands](runs/gs_engine_t23_route.png)
 
 ![Routed partition of run P5: accumulator columns west and east, the input-row memory below the north edge](runs/gs_bank_route.png)
 
 The partition `gs_bank` **is signed off**; the top `gs_engine`, and with it the engine, **is
 not**. The partition's run P8 (`runs/p8_closing.rst`) takes its ECO round through three closing
 rounds on the routed database, the last of which swaps the threshold voltage of 27 cells and
-keeps every wire, and its whole sign-off run gives `SIGNOFF PASS gs_bank` (28 checks, setup
-+4.9 ps, hold +0.1 ps, port skew 43.5 ps, IR drop 0.66%). On a new machine P8 was built again
-by `make` from the committed files, every stage with its earlier figures, and its whole
-sign-off run passed again (`runs/t21_insert_slice.rst`). The top's last whole sign-off run is
-still T19's (`runs/t19_ready_select.rst`), on the partition of P6: it fails slack (setup
--53.1 ps, hold -59.9 ps), clocks, electrical, routing (2 M4 violations), IR drop (3.00% and
-3.36% against 2%) and levels. T20b's detailed route was lost with its machine. T21 and T22 build
-the top again on P8, with a register slice on the coordinate inserts (the DMA's word slot into
-the hash table, T20b's worst path, is gone) and then the partial port's match registers. At
-their global routes T21 reads -60.5 ps setup and -4.6 ps hold with no overflow, and T22
--22.2 ps setup and -30.6 ps hold with one gcell over. What binds now is the partial port on
-both sides of its registers and the input ports with a wide fan-out behind them
-(`dma_dr_ready` into the drain data register, `arr_part_*`, `arr_tile_ready`): the input budget
-counts from a reference register's late edge against the capture's early edge, and the 5%
-derate on about 560 ps of clock insertion takes about 55 ps of each such window. Neither run is
-detail-routed; flat timing across both levels was last run on T19 with P6. 0b56531 resets each
-side of both crossings from a register of its own clock, and T23, the first top run on that
-RTL, reads -34.9 ps setup and -12.8 ps hold at its global route with one gcell over
-(`runs/t23_reset_crossing.rst`); it is not detail-routed.
+keeps every wire. Built again by `make` from the committed files, every stage with its earlier
+figures, its whole sign-off run on the present RTL gives `SIGNOFF PASS gs_bank` (28 checks,
+setup +4.9 ps, hold +0.1 ps, port skew 43.5 ps, IR drop 0.66%; `runs/t23_reset_crossing.rst`).
+The top's run T23, on the RTL of 0b56531 (each side of both crossings reset from a register
+of its own clock), is built from synthesis, detail-routed with no router violation and
+finished on P8's final views and GDS. Its whole sign-off run passes 21 checks, LVS, crossings
+(run again alone after a configuration fix), routing, clocks and IR drop (1.94% and 1.65%
+against 2%, from a run of power and IR alone) among them, and fails slack (setup -41.0 ps,
+hold -21.6 ps at FF: the partial port's match registers into the partitions, and its inputs
+into them), electrical (partition inputs over the views' 0.15 ns edge) and DRC (the top grid's
+M6 landings and M9 straps over the kit's maximum widths). Flat timing across both levels on
+T23 with P8 reads -18.3 ps setup at SS and -33.4 ps hold at FF. The top's closing round
+(`make top-close`) has not yet finished on T23.
 The RTL is frozen (below), and `signoff/pending` lists what is open.
 
 ## Targets and measured results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sustained rate, workload tile | at least 2.5 pairs a cycle | 2.838 | testbench `+test=workload` and sign-off bench check, commit 5838bd5 |
+| sustained rate, workload tile | at least 2.5 pairs a cycle | 2.836 | testbench `+test=workload` and sign-off bench check, commit 0b56531 (both levels' whole runs on T23 and P8) |
 | tile request to tile | at most 11 cycles | 6 | `+test=latency`, same run |
 | partial to accumulator write | at most 9 cycles | 7 (6 for a lone partial) | `+test=latency`, same run |
-| coverage | 90% of lines and branches | 100% and 98.9% (partition), 99.3% and 98.3% (top) | sign-off coverage check, commit 5838bd5 RTL |
-| mutants | 85% of 30 and 70% of 20 | 27/30 and 18/20 (partition), 29/30 and 19/20 (top) | sign-off mutants check, commit 5838bd5 (partition), d64c2dc (top) |
+| coverage | 90% of lines and branches | 100% and 99.0% (partition), 99.3% and 97.8% (top) | sign-off coverage check, commit 0b56531 (whole runs on P8 and T23) |
+| mutants | 85% of 30 and 70% of 20 | 27/30 and 18/20 (partition), 28/30 and 19/20 (top) | sign-off mutants check, commit 0b56531 (whole runs on P8 and T23) |
 | partition cells | about 21,000 (42,000 planned in sign-off) | 20,771 after synthesis, 22,481 placed, 25,311 after the closing rounds | runs P4, P8 (sign-off, 3ab424c) |
-| top cells, own logic | about 18,000 in the statement, 39,000 in the corrected plan (doc/spec.rst, Cells); 36,000 in sign-off | 39,262 after synthesis, 49,152 after the tree, 49,320 routed (T19); 38,992 after synthesis (T20a) | runs T19, T20a |
-| core clock, setup at SS | 889 ps, WNS not negative | partition +4.9 ps (P8 sign-off, 3ab424c; P6 was -12.5 ps); top -53.1 ps (`scan_in[36]` into `u_bank3`, 181 endpoints), shift passes; flat -123.3 ps on the same path | sign-off slack check on P6 and T19 (extracted); `make flat-timing` on both |
-| hold at FF | not negative | partition +1.4 ps at FF and +0.1 ps at SS (P8 sign-off; P6 -0.3 ps at SS); top -50.2 ps at FF and -59.9 ps at SS (array partial and index inputs, 1,346 endpoints at FF); flat -40.1 ps at FF (-25.3 ps across the partition edges) | sign-off slack check on P6 and T19; `make flat-timing` |
+| top cells, own logic | about 18,000 in the statement, 39,000 in the corrected plan (doc/spec.rst, Cells); 36,000 in sign-off | 39,103 after synthesis, 42,819 placed, 48,987 routed (T23); 34,675 in sign-off's size check, buffers and ties aside | run T23 |
+| core clock, setup at SS | 889 ps, WNS not negative | partition +4.9 ps (P8 sign-off on 0b56531); top -41.0 ps (the match registers through the partial data select into `u_bank0`, 80 endpoints); flat -18.3 ps (the hash lane into the hash table's memory) | sign-off slack check on P8 and T23 (extracted); `make flat-timing` on both |
+| hold at FF | not negative | partition +1.4 ps at FF and +0.1 ps at SS (P8 sign-off); top -21.6 ps at FF, -17.6 ps at SS (`arr_part_index` into the match registers, 70 endpoints at FF); flat -33.4 ps at FF (-0.4 ps across the partition edges) | sign-off slack check on P8 and T23; `make flat-timing` |
 | partition utilization | 54% | 53.7% at the floorplan, 59.1% routed | runs P6 and P8 (sign-off) |
 | channels between partitions | at most 12 um | 10.368 um | run T3 |
 | outline | 2:1, fixed at RTL freeze | die 492.48 x 246.24 um (121,268 um2), partitions 86.832 x 141.48 um | runs P3, T3 floorplans |
-| SLVT share | at most 28% per level | 12.3% (partition, after the ECO), 3.7% (top, routed) | runs P6, T19, `make targets` |
-| skew at port registers | within 5% of the period of the mean | partition: 43.5 ps from the mean at SS, within 44.45 ps, and a clock edge of 45.9 ps (P8 sign-off's clocks check passes; P6 was 52.5 ps); top: 57.7 ps at SS (56 of 2,009) and 45.1 ps at TT (4), and the clock edge 60.08 ps at TT at 1 pin; the project's script: 106.0 ps (SS) and 73.3 ps (FF) between the earliest and latest of the top's core port registers, against its 60 ps | sign-off clocks check on P6, P7 (alone) and T19; `make top-targets` on T19 |
-| routing | no overflow, no DRC | partition: 0 router violations, sign-off's routing, DRC and LVS checks pass (P8); top: no overflow at global route, 2 router violations left after twelve passes (M4 where the builder's stacked memories abut), which sign-off's routing check finds | sign-off runs on P6 and T19 |
+| SLVT share | at most 28% per level | 12.7% (partition, P8), 3.9% (top, T23) | `make targets` on P8 and T23 |
+| skew at port registers | within 5% of the period of the mean | partition: 43.5 ps from the mean at SS in sign-off (limit 44.45 ps), 39.1 ps against the budget's reference in `make bank-targets`; top: 35.2 ps from the mean at SS and clock edge 45.1 ps at TT (sign-off's clocks check passes on T23); across both levels in the four contexts 96.3 ps at SS and 49.9 ps at FF (`make port-skew-levels`, fails) | sign-off clocks check on P8 and T23; `make targets` on T23 with P8 |
+| routing | no overflow, no DRC | partition: 0 router violations, sign-off's routing, DRC and LVS checks pass (P8); top: one gcell over at global route, 0 router violations after the detailed route, sign-off's routing and LVS checks pass, DRC fails (330 markers of two maximum-width rules in the top's grid) | sign-off runs on P8 and T23 |
 | scan chains | eight a level, at most 1,200 flops | 8 x 604-605 (partition), 8 x 969-970 (top), one lockup latch; shift check passes on all 8 and 40 chains, stitched and in both final netlists | runs P3, T3, P6, T12, `make scan-shift-final` |
-| static IR drop, DRC, LVS | 3% per rail shared 1.0/2.0%; no violation | partition: sign-off's IR (0.66%), DRC and LVS checks pass on P8; the project's script, now on the workload's power, reads 0.66% and 0.43% on P8 against its 1.0% (`make bank-targets`, every partition target passes; P6 read 1.20% with the default activity, whose cell power the solver had added); top: sign-off's IR check passes, the project's script reads 2.23% (VDD) and 2.62% (VSS) over its 2.0%, 3.43% and 3.60% with the partition's; sign-off's DRC finds 11 markers in three rules at the same places on 250 of 1,250 windows; LVS finds the router's 3 shorts | sign-off runs on P6 and T12; `make targets` on P6 and T12 |
+| static IR drop, DRC, LVS | 3% per rail shared 1.0/2.0%; no violation | partition: sign-off's IR (0.66%), DRC and LVS checks pass on P8, and the project's script reads 0.66% and 0.43% against its 1.0%; top: sign-off's IR check reads 1.94% (VDD) and 1.65% (VSS) against 2% with each partition at its own run's 67.32 mW, the project's script 1.74% and 1.58%, and the sums 2.40% and 2.01% against 3%; sign-off's DRC finds M6.W.2 (248) and M9.W.5 (82) on 250 of 1,250 windows; LVS passes | sign-off runs on P8 and T23 (power and IR in a run of their own); `make targets` on T23 with P8 |
 
 Figures that rest on the macros' typical-only timing views are estimates. The runs are
 described in `runs/`, and `runs/clock_tree.rst` gives the clock tree and hold work.
 
 The main open faults:
 
-- Top: T19's misses stand until a top run is routed and closed on the new floorplan. The DMA's
-  word slot into the hash table (T20b, -68.9 ps) is mended by the insert slice (T21). The input
-  ports with wide fan-outs behind them now bind (T21 and T22, `runs/t21_insert_slice.rst`): the
-  partial selects (-60.5 ps in T21; -22.2 ps in T22 with the match registers, now on the
-  register-to-partition side, and hold -30.6 ps at `arr_part_valid`) and `dma_dr_ready` into
-  the 256 drain data registers (-38.3 ps at T22's clock stage), on top of about 55 ps that
-  the derate takes from each input window on the present clock insertion.
-- Top, IR drop: sign-off reads 3.00% (VDD) and 3.36% (VSS) against 2% in T19, which counted
-  each partition at its workload power (runs/ir_drop.rst). T20b's grid reads 1.93% and 1.65%
-  at its power grid stage, without the top's own cells.
-- Top, electrical and clocks: the top's closing stage (`make top-close`) has not yet run.
-- Flat timing and the budgets in context were last measured on T19 with P6.
+- Top, slack: the partial port binds on both sides of its match registers. Setup -41.0 ps from
+  the match registers through the partial data select (a buffer with a fan-out of 51 and a
+  200 ps edge) into `u_bank0`; hold -21.6 ps at FF from `arr_part_index` into those registers
+  (T23 sign-off, `runs/t23_reset_crossing.rst`). The top's closing round (`make top-close`),
+  which repaired setup to 0.0 ps ahead of its route and left hold at -27.2 ps, had not finished
+  its route at landing.
+- Top, electrical: 78 pins at SS (91 at FF) over their edge limit, nearly all partition inputs
+  over the partition views' 0.15 ns; nothing repairs after the detailed route.
+- Top, DRC: the grid's M9 straps (4.4 um) break the kit's 2 um maximum width, and the partitions'
+  via stacks, which fill the 1.7 um M8 straps, leave M6 landings taller than its 640 nm
+  maximum. Mending them changes the grid and so the top's run from its power grid stage.
+- Across the levels: port registers stand up to 96.3 ps from the budgets' reference registers
+  at SS (`make port-skew-levels`), and 128 of 3,860 partition ports break their budget at SS in
+  T23's contexts (`make budgets-check`).
 
 The design assertions of both levels start only once their unit's reset copy has been sampled
 high at two edges in a row, and stay off while it is high or unknown, so they no longer fire from
@@ -89,10 +85,12 @@ Weaknesses found and not yet mended:
   keeps the wires. The stage hashes of the earlier rounds were written by hand once in P8's
   series (runs/p8_closing.rst); the clean build on a new machine ran those rounds again and
   repeated their figures (runs/t21_insert_slice.rst).
-- In the four placed contexts of T19 with P6, 317 of 3,860 partition ports break their budget
-  at SS (`make budgets-check`), and the port registers stand up to 146.4 ps from the budgets'
-  reference registers across the levels (`make port-skew-levels`).
 - The project's own IR sum uses a 10 x 5 bump array of its own, not sign-off's bump points.
+- The top's closing round (`make top-close`) has run on a top only as far as its route, and
+  only its first part was tried before that (on a copy of T23's global route).
+- The top's sign-off reads the partition's run under `build/signoff/gs_bank`: started while that
+  run was being written, its levels and power checks found no partition run and counted the
+  partitions at their Liberty power only (T23; both run again alone afterwards).
 - The floorplan check reads the placement, before the top's own scan pins move beside their
   chains, so it does not check their final places.
 - The top's mutants check leaves three survivors that no port can tell apart (mutants 19, 23
