@@ -141,6 +141,8 @@ The project's own checks on T23 with P8:
   (T19 with P6: 317 and 321). Late at SS: ``scan_in`` up to -133.0 ps, ``dr_valid`` up to
   -102.9 ps, ``sc_b_data`` -59.3 ps, ``sc_a_data`` -35.0 ps; early: ``dr_data``, ``sc_credit``
   and ``ga_data`` up to -26.5 ps at SS and -31.0 ps at FF against their 8 ps minimum.
+* ``make scan-shift-final``: every chain shifts in both final netlists (8 chains of at most
+  605 flops in the partition, 40 in the engine, the longest 973 flops; 13.5 min).
 * ``make top-picture``: ``runs/gs_engine_t23_route.png``.
 
 The closing round

@@ -50,7 +50,7 @@ The RTL is frozen (below), and `signoff/pending` lists what is open.
 | SLVT share | at most 28% per level | 12.7% (partition, P8), 3.9% (top, T23) | `make targets` on P8 and T23 |
 | skew at port registers | within 5% of the period of the mean | partition: 43.5 ps from the mean at SS in sign-off (limit 44.45 ps), 39.1 ps against the budget's reference in `make bank-targets`; top: 35.2 ps from the mean at SS and clock edge 45.1 ps at TT (sign-off's clocks check passes on T23); across both levels in the four contexts 96.3 ps at SS and 49.9 ps at FF (`make port-skew-levels`, fails) | sign-off clocks check on P8 and T23; `make targets` on T23 with P8 |
 | routing | no overflow, no DRC | partition: 0 router violations, sign-off's routing, DRC and LVS checks pass (P8); top: one gcell over at global route, 0 router violations after the detailed route, sign-off's routing and LVS checks pass, DRC fails (330 markers of two maximum-width rules in the top's grid) | sign-off runs on P8 and T23 |
-| scan chains | eight a level, at most 1,200 flops | 8 x 604-605 (partition), 8 x 969-970 (top), one lockup latch; shift check passes on all 8 and 40 chains, stitched and in both final netlists | runs P3, T3, P6, T12, `make scan-shift-final` |
+| scan chains | eight a level, at most 1,200 flops | 8 x 604-605 (partition), 8 x at most 973 flops (top, T23), one lockup latch; the shift check passes on all 8 and 40 chains in both final netlists of P8 and T23 | `make targets`, `make scan-shift-final` on P8 and T23 |
 | static IR drop, DRC, LVS | 3% per rail shared 1.0/2.0%; no violation | partition: sign-off's IR (0.66%), DRC and LVS checks pass on P8, and the project's script reads 0.66% and 0.43% against its 1.0%; top: sign-off's IR check reads 1.94% (VDD) and 1.65% (VSS) against 2% with each partition at its own run's 67.32 mW, the project's script 1.74% and 1.58%, and the sums 2.40% and 2.01% against 3%; sign-off's DRC finds M6.W.2 (248) and M9.W.5 (82) on 250 of 1,250 windows; LVS passes | sign-off runs on P8 and T23 (power and IR in a run of their own); `make targets` on T23 with P8 |
 
 Figures that rest on the macros' typical-only timing views are estimates. The runs are
