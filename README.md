@@ -21,9 +21,11 @@ figures, its whole sign-off run on the present RTL gives `SIGNOFF PASS gs_bank` 
 setup +4.9 ps, hold +0.1 ps, port skew 43.5 ps, IR drop 0.66%; `runs/t23_reset_crossing.rst`).
 The top's run T23, on the RTL of 0b56531 (each side of both crossings reset from a register
 of its own clock), is built from synthesis, detail-routed with no router violation and
-finished on P8's final views and GDS. Its whole sign-off run passes 21 checks, LVS, crossings
-(run again alone after a configuration fix), routing, clocks and IR drop (1.94% and 1.65%
-against 2%, from a run of power and IR alone) among them, and fails slack (setup -41.0 ps,
+finished on P8's final views and GDS. Its whole sign-off run passes 21 checks, LVS and
+gate-level simulation among them. Routing and clocks pass there too, and failed only on their
+stale pending rows, which are now removed. Crossings passes once the configuration names a
+register as synthesis merged it, and IR drop passes (1.94% and 1.65% against 2%); both results
+come from runs of those checks alone after the whole run. The run fails slack (setup -41.0 ps,
 hold -21.6 ps at FF: the partial port's match registers into the partitions, and its inputs
 into them), electrical (partition inputs over the views' 0.15 ns edge) and DRC (the top grid's
 M6 landings and M9 straps over the kit's maximum widths). Flat timing across both levels on
