@@ -165,6 +165,8 @@ T23    0b56531   gs_engine   final          -41.0     -851       -14   --       
                                                                                           router violations
 T23    0b56531   gs_engine   sign-off       -41.0     -770       -22   --        330    match registers into
                                                                                           u_bank0; DRC: grid
+T23    0b56531   gs_engine   closing round  -49.3     -305       -21   --        --     make top-close; every
+                                                                                          net routed again
 P8     0b56531   gs_bank     sign-off       +4.9      --         +0.1  --        --     whole engine bench on
                                                                                           the new RTL; PASS
 =====  ========  ==========  =============  ========  =========  ====  ========  =====  ======================

@@ -154,6 +154,12 @@ top's tree stage holds the clock cells as well as the clock nets. 34c525f frees 
 session of its own (``flow/close_top_free.tcl``) ahead of the round. On T23's detailed route the
 round then read -41.0 ps setup and -20.6 ps hold on its extraction, delayed one early leaf,
 sized three drivers of slow nets, and repaired to 0.0 ps setup and -27.2 ps hold before its
-route (261 cells new or changed, 492 nets). It routes every net again on seven threads beside
-the sign-off runs.
+route (261 cells new or changed, 492 nets). It then routed every net again on seven threads
+beside the sign-off runs, to 0 router violations (143.2 min for the whole stage). On its new
+extraction it reads -49.3 / -304.6 ps setup (``arr_part_mask[2]`` into the match registers;
+T23's final read -41.0 / -735.5 ps on the same extraction method), hold -20.6 / -135.7 ps,
+36 pins over the edge limits (97 before), port registers within 36.0 ps of the mean at SS,
+and 49,230 cells. As in P8's rounds, routing every net again moved the slack that the repair
+had met, so the round is not a closing step for the top as it stands. 8_close was not taken to
+a final layout or signed off.
 

@@ -30,7 +30,7 @@ hold -21.6 ps at FF: the partial port's match registers into the partitions, and
 into them), electrical (partition inputs over the views' 0.15 ns edge) and DRC (the top grid's
 M6 landings and M9 straps over the kit's maximum widths). Flat timing across both levels on
 T23 with P8 reads -18.3 ps setup at SS and -33.4 ps hold at FF. The top's closing round
-(`make top-close`) has not yet finished on T23.
+(`make top-close`) ran once on T23 and left setup at -49.3 ps after its route.
 The RTL is frozen (below), and `signoff/pending` lists what is open.
 
 ## Targets and measured results
@@ -63,9 +63,10 @@ The main open faults:
 - Top, slack: the partial port binds on both sides of its match registers. Setup -41.0 ps from
   the match registers through the partial data select (a buffer with a fan-out of 51 and a
   200 ps edge) into `u_bank0`; hold -21.6 ps at FF from `arr_part_index` into those registers
-  (T23 sign-off, `runs/t23_reset_crossing.rst`). The top's closing round (`make top-close`),
-  which repaired setup to 0.0 ps ahead of its route and left hold at -27.2 ps, had not finished
-  its route at landing.
+  (T23 sign-off, `runs/t23_reset_crossing.rst`). The top's closing round (`make top-close`)
+  repaired setup to 0.0 ps ahead of its route, but after routing every net again it reads
+  -49.3 ps (-304.6 ps in all, against -735.5 ps before) and hold -20.6 ps; it was not taken to
+  a final layout.
 - Top, electrical: 78 pins at SS (91 at FF) over their edge limit, nearly all partition inputs
   over the partition views' 0.15 ns; nothing repairs after the detailed route.
 - Top, DRC: the grid's M9 straps (4.4 um) break the kit's 2 um maximum width, and the partitions'
@@ -88,8 +89,9 @@ Weaknesses found and not yet mended:
   series (runs/p8_closing.rst); the clean build on a new machine ran those rounds again and
   repeated their figures (runs/t21_insert_slice.rst).
 - The project's own IR sum uses a 10 x 5 bump array of its own, not sign-off's bump points.
-- The top's closing round (`make top-close`) has run on a top only as far as its route, and
-  only its first part was tried before that (on a copy of T23's global route).
+- The top's closing round (`make top-close`) routes every net again, which moved T23's repaired
+  setup from 0.0 ps to -49.3 ps; a round that keeps the wires, as the partition's last, has not
+  been written for the top.
 - The top's sign-off reads the partition's run under `build/signoff/gs_bank`: started while that
   run was being written, its levels and power checks found no partition run and counted the
   partitions at their Liberty power only (T23; both run again alone afterwards).
