@@ -257,7 +257,8 @@ pin's wire is bounded by one core period (5 ns in scan shift). The ports behave 
        specification, section Resets, gives them). The array and DMA ports accept a transfer
        from the first cycle after the release inside the partitions.
    * - ``rst_ring_n`` asserted
-     - ``ring_out_valid`` is 0 and arriving ring words are dropped.
+     - From the first ``clk_ring`` edge after ``rst_ring_n`` falls, and until the synchronizer
+       releases the ring reset, ``ring_out_valid`` is 0 and arriving words are dropped.
    * - ``rst_ring_n`` released
      - The synchronizer releases the ring reset at the second rising edge of ``clk_ring`` after
        the pin rises, and the ring port takes a word in the first ``clk_ring`` cycle after that.

@@ -114,16 +114,16 @@ Issue rules
 ~~~~~~~~~~~
 
 The issue logic answers each accepted tile request with one tile of one to four pairs of one
-offset. In the cycle after the request is accepted it looks first at the two replay slots,
-oldest first, and then at the next four pairs of the stream. The tile's offset is the offset of
-the first pair looked at. A pair of another offset is not considered in that cycle. A pair is
-taken when its input bank (``in_index[1:0]``) is not yet used in the tile, because each input
-row memory reads one row a cycle, and when its output bank (``out_index[1:0]``) holds fewer
-than two pairs of the tile. A stream pair that is not taken is parked in a free replay slot.
-The stream advances only past pairs that were taken or parked, so a pair for which no slot is
-free stays at the head of the stream, and no later pair of the stream is looked at in that
-cycle. A pair looked at after the tile has four rows is not taken, so it is parked while a
-replay slot is free. No pair is lost or sent twice.
+offset. In the cycle after the request is accepted it looks first at the two replay slots, oldest
+first, and then at the next pairs of the stream that the prefetch holds, at most four. How many it
+holds in a cycle is free. The tile's offset is the offset of the first pair looked at. A pair of
+another offset is not considered in that cycle. A pair is taken when its input bank
+(``in_index[1:0]``) is not yet used in the tile, because each input row memory reads one row a
+cycle, and when its output bank (``out_index[1:0]``) holds fewer than two pairs of the tile. A
+stream pair that is not taken is parked in a free replay slot. The stream advances only past pairs
+that were taken or parked, so a pair for which no slot is free stays at the head of the stream, and
+no later pair of the stream is looked at in that cycle. A pair looked at after the tile has four
+rows is not taken, so it is parked while a replay slot is free. No pair is lost or sent twice.
 
 Rows of a tile are filled from row 0 up in the order the pairs were taken, so
 ``arr_tile_mask`` is ``0001``, ``0011``, ``0111`` or ``1111``. Unused rows carry zero data and
@@ -314,8 +314,9 @@ cycle, ahead of the clock gates, which take the reset in their enables.
 
 From the first ``clk_core`` edge after ``rst_core_n`` falls, and until the reset has been
 released inside the partitions, ``arr_req_ready``, ``arr_part_ready`` and ``dma_ld_ready`` are 0
-and ``arr_tile_valid``, ``dma_rq_valid`` and ``dma_dr_valid`` are 0. While the ring reset is
-asserted, ``ring_out_valid`` is 0 and arriving words are dropped.
+and ``arr_tile_valid``, ``dma_rq_valid`` and ``dma_dr_valid`` are 0. From the first ``clk_ring``
+edge after ``rst_ring_n`` falls, and until the synchronizer releases the ring reset,
+``ring_out_valid`` is 0 and arriving words are dropped.
 
 The handshake logic of both crossings is reset by either reset, and every flop of a crossing
 sees its reset at an edge of its own clock. The ring side is reset by the ring reset, or by
@@ -379,28 +380,28 @@ Partition ports
 
 Every partition port is registered inside the partition at the pin.
 
-===================================  ===  =====  ====================================================
-port                                 dir  width  meaning
-===================================  ===  =====  ====================================================
-``clk_core``                         in   1      core clock
-``rst_n``                            in   1      registered copy of the core reset, low active
-``scan_en``                          in   1      scan shift enable, test enable of the clock gates
-``scan_in``, ``scan_out``            in,  8      the bank's eight chains
+===================================  ===  ======  ====================================================
+port                                 dir  width   meaning
+===================================  ===  ======  ====================================================
+``clk_core``                         in   1       core clock
+``rst_n``                            in   1       registered copy of the core reset, low active
+``scan_en``                          in   1       scan shift enable, test enable of the clock gates
+``scan_in``, ``scan_out``            in,  8       the bank's eight chains
                                      out
-``sc_a_valid``, ``sc_a_row``,        in   1, 8,  partial for this bank on port a: row address and
-``sc_a_data``                             256    eight INT32 channels
-``sc_b_valid``, ``sc_b_row``,        in   1, 8,  partial on port b
+``sc_a_valid``, ``sc_a_row``,        in   1, 8,   partial for this bank on port a: row address and
+``sc_a_data``                             256     eight INT32 channels
+``sc_b_valid``, ``sc_b_row``,        in   1, 8,   partial on port b
 ``sc_b_data``                             256
-``sc_credit``                        out  2      partials that no longer need an entry, 0 to 3
-``ga_valid``, ``ga_row``             in   1, 8   read input row ``ga_row``
-``ga_data_valid``, ``ga_data``       out  1, 64  the row read, two cycles after ``ga_valid``
-``ld_valid``, ``ld_row``,            in   1, 8,  write input row ``ld_row``
+``sc_credit``                        out  2       partials that no longer need an entry, 0 to 3
+``ga_valid``, ``ga_row``             in   1, 8    read input row ``ga_row``
+``ga_data_valid``, ``ga_data``       out  1, 64   the row read, two cycles after ``ga_valid``
+``ld_valid``, ``ld_row``,            in   1, 8,   write input row ``ld_row``
 ``ld_data``                               64
-``dr_req``, ``dr_row``               in   1, 8   read and clear accumulator row ``dr_row``
-``dr_valid``, ``dr_data``            out  1, 256 the row read, three cycles after ``dr_req``
-``ctl_clear``                        in   1      clear every accumulator row
-``ctl_idle``                         out  1      nothing is held or in flight and no clear runs
-===================================  ===  =====  ====================================================
+``dr_req``, ``dr_row``               in   1, 8    read and clear accumulator row ``dr_row``
+``dr_valid``, ``dr_data``            out  1, 256  the row read, three cycles after ``dr_req``
+``ctl_clear``                        in   1       clear every accumulator row
+``ctl_idle``                         out  1       nothing is held or in flight and no clear runs
+===================================  ===  ======  ====================================================
 
 A bank row ``r`` is held in the four accumulator memories of half ``r[7]`` at address ``r[6:0]``,
 memory ``m`` of the half holding channels ``2m`` and ``2m+1``.

@@ -49,18 +49,18 @@ with the offsets not decreasing along the stream. Every step of every unit is a 
 so any step can wait any number of cycles behind the others. When every pair has been added,
 the model starts the next tile from the reset state.
 
-=====================  ===========================  ================================================
-part                   engine                       model
-=====================  ===========================  ================================================
-banks                  4                            3 (a symmetric type)
-tile rows, lanes       4                            3, so 3 pairs in one output bank collide
-stream window          next 4 pairs                 next 4 pairs
-replay slots           2                            2
-pairs in the stream    6,144 at most                4, output rows 2 a bank, offsets 2
-tile entries           ``TILE_ENTRIES``             2
-tiles the array holds  any                          2, returned in any order
-credits, WCB entries   ``WCB_ENTRIES``              3 a bank
-=====================  ===========================  ================================================
+=====================  ==============================  =============================================
+part                   engine                          model
+=====================  ==============================  =============================================
+banks                  4                               3 (a symmetric type)
+tile rows, lanes       4                               3, so 3 pairs in one output bank collide
+stream window          the next pairs held, at most 4  next 4 pairs
+replay slots           2                               2
+pairs in the stream    6,144 at most                   4, output rows 2 a bank, offsets 2
+tile entries           ``TILE_ENTRIES``                2
+tiles the array holds  any                             2, returned in any order
+credits, WCB entries   ``WCB_ENTRIES``                 3 a bank
+=====================  ==============================  =============================================
 
 Each pair is followed by its number through the stream, a replay slot, a tile entry, the array,
 the scatter lanes and a write-combining entry until it is added. The properties are:

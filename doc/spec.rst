@@ -193,7 +193,7 @@ which it counted as little more than the flops themselves:
   AND-OR in front of them.
 * The scatter crossbar has no register, but it routes four rows of 256 data bits and an 8-bit
   row address to the eight bank ports as AND-OR selects (3,988 cells).
-* The pair prefetch lines up the next four pairs from four 128-bit rulebook words and forms
+* The pair prefetch lines up up to four next pairs from four 128-bit rulebook words and forms
   the window's next state for every advance, which ``advance`` then selects.
 
 The tables below break both levels down by module. ``scripts/cell_breakdown.py`` made them on

@@ -65,7 +65,8 @@ Checks in every run
 * A tile, request or drain beat stays in place until it is taken.
 * From the first ``clk_core`` edge after ``rst_core_n`` falls, ``arr_req_ready``,
   ``arr_part_ready``, ``dma_ld_ready``, ``arr_tile_valid``, ``dma_rq_valid`` and ``dma_dr_valid``
-  are 0. From the second ``clk_ring`` edge of a ring reset, ``ring_out_valid`` is 0.
+  are 0. From the first ``clk_ring`` edge after ``rst_ring_n`` falls, and until the synchronizer
+  releases the ring reset, ``ring_out_valid`` is 0.
 * Every ring word leaves exactly one ``clk_ring`` cycle after it arrives, with the hop counted
   down, the write acknowledged or the read answered, and no other word appears.
 * A partial beat waits at most 20,000 cycles, a load beat as long.
