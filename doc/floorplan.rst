@@ -56,9 +56,9 @@ stage             output                                  what the stage does
                                                           only)
 ================  ======================================  ==========================================
 
-The top is floorplanned, placed, given its clock tree and routed with the partition's final
-views, or with its early views (``TOP_BANK_VIEWS=early``) so that it can be built while the
-partition is routed. Its ``close`` and ``final`` stages always read the partition's final views (and ``final`` its GDS), and ``top-abstract`` writes the top's views with the
+The top is floorplanned, placed, given its clock tree and routed with the partition's early
+views (``TOP_BANK_VIEWS=early``, the default), so that it can be built while the partition is
+routed, or with its final views (``TOP_BANK_VIEWS=final``). Its ``close`` and ``final`` stages always read the partition's final views (and ``final`` its GDS), and ``top-abstract`` writes the top's views with the
 partition's Liberty view of the same corner. Each Liberty view is written in an OpenROAD session
 of its own with one corner loaded, from the constraints without port drivers. The views are
 written after the scan stitch, because the top needs the arcs from ``clk_core`` to the
@@ -114,7 +114,11 @@ early views as inputs, so a changed partition clock tree reruns the top from its
 ``THREADS`` sets ``set_thread_count`` in every OpenROAD stage and is one of the parameters of
 those stages, so a run with another thread count reruns them. The default is 8, the count
 that the figures in this document were made with; keep it, so that every stage repeats
-exactly. ``BANK_JSON`` and ``TOP_JSON`` name the design files whose ``files`` list is
+exactly. The top's stages take ``TOP_THREADS`` instead, seven by default, so that they run
+beside the partition's eight; its detailed route takes ``TOP_ROUTE_THREADS`` (14) and its
+closing round ``TOP_CLOSE_THREADS`` (7). The recorded top, T23, was built with these defaults
+and the early views. The top's stages give another layout on other thread counts or on the
+final views, which sign-off's record of the top does not describe (the run record T24). ``BANK_JSON`` and ``TOP_JSON`` name the design files whose ``files`` list is
 synthesized. ``BANK_DIR`` and ``TOP_DIR`` move the build, and ``BANK_FUNC_SDC`` replaces the
 partition's functional SDC, which is how you try a changed constraint without touching the
 committed one.

@@ -137,7 +137,7 @@ does not contain. `make model` needs Rumur (`apt-get install rumur`).
 | `make skew` | the reset skew run on the configuration crossing, skewed and as written (doc/verification.rst, Reset skew) |
 | `make model` | the two Murphi protocol models and their planted faults |
 | `make model-test` | the reference model's unit tests and the generated test cases |
-| `make bank-final`, `make top-final` | the flow of each level to its GDS (doc/floorplan.rst; eight threads by default) |
+| `make bank-final`, `make top-final` | the flow of each level to its GDS (doc/floorplan.rst; eight threads for the partition and seven for the top by default, the top on the partition's clock-stage views) |
 | `make signoff` | both levels from a clean checkout, both sign-off runs and the project's own checks |
 | `make flat-timing`, `make targets` | flat timing across both levels, and the targets that sign-off does not measure (with `make port-skew-levels`, the port registers of both levels against the budgets' reference registers) |
 | `make views` | the hand-off views of both levels in `build/views` (doc/integration.rst) |
