@@ -116,9 +116,11 @@ those stages, so a run with another thread count reruns them. The default is 8, 
 that the figures in this document were made with; keep it, so that every stage repeats
 exactly. The top's stages take ``TOP_THREADS`` instead, seven by default, so that they run
 beside the partition's eight; its detailed route takes ``TOP_ROUTE_THREADS`` (14) and its
-closing round ``TOP_CLOSE_THREADS`` (7). The recorded top, T23, was built with these defaults
-and the early views. The top's stages give another layout on other thread counts or on the
-final views, which sign-off's record of the top does not describe (the run record T24). ``BANK_JSON`` and ``TOP_JSON`` name the design files whose ``files`` list is
+closing round ``TOP_CLOSE_THREADS`` (7). The recorded top, T24, was built by these defaults, on
+the early views, and T23 with the same settings. The top's stages give another layout on
+other thread counts or on the final views, which sign-off's record of the top does not
+describe, and even with the same settings the top's figures moved between T23 and T24 (the run
+record T24). ``BANK_JSON`` and ``TOP_JSON`` name the design files whose ``files`` list is
 synthesized. ``BANK_DIR`` and ``TOP_DIR`` move the build, and ``BANK_FUNC_SDC`` replaces the
 partition's functional SDC, which is how you try a changed constraint without touching the
 committed one.

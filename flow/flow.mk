@@ -37,18 +37,18 @@ TOP_ROUTE_THREADS ?= 14
 TOP_CLOSE_THREADS ?= 7
 # The thread count is a parameter of every stage, and a stage's result depends
 # on it: TOP_THREADS sets the top's alone, seven by default, so that the top's
-# stages can run beside the partition's eight. The recorded top (T23) was
+# stages can run beside the partition's eight. The recorded top (T24, as T23) was
 # built on seven; a top built on other counts is another layout.
 TOP_THREADS ?= 7
 TOP_GRT_REPAIR ?= 1
 # The partition views from which the top is placed, given its tree and routed:
 # the partition's clock-tree stage's (early, the default), from which the top
 # can start while the partition is routed, or with TOP_BANK_VIEWS=final its
-# final views. The recorded top (T23) was built on the early views; a top built
+# final views. The recorded top (T24, as T23) was built on the early views; a top built
 # on the final views is another layout. T12 balanced its tree to the early
 # views, whose clock latency is not the final one, and flat timing then read
 # -24.2 ps of hold at FF across the partition edges (ld_data port registers
-# into u_bank2); T23 reads -0.4 ps there.
+# into u_bank2); T24 reads -1.2 ps there, T23 -0.4 ps.
 TOP_BANK_VIEWS ?= early
 ifeq ($(TOP_BANK_VIEWS),early)
 TOP_PLAN_DIR := $(BANK_EARLY)

@@ -169,6 +169,15 @@ T23    0b56531   gs_engine   closing round  -49.3     -305       -21   --       
                                                                                           net routed again
 P8     0b56531   gs_bank     sign-off       +4.9      --         +0.1  --        --     whole engine bench on
                                                                                           the new RTL; PASS
+T24    de1692f   gs_engine   clock tree     -34.1     -861       -12   --        --     T23's inputs, built by
+                                                                                          the flow's defaults
+T24    de1692f   gs_engine   global route   -31.7     -385       -13   1         --     same gcell as T23
+T24    de1692f   gs_engine   final          -52.6     -3,817     -16   --        --     0 router violations
+T24    de1692f   gs_engine   sign-off       -52.6     -2,759     -22   --        328    match registers into
+                                                                                          u_bank0; OPEN, all
+                                                                                          pending
+P8     de1692f   gs_bank     sign-off       +4.9      --         +0.1  --        --     built again beside
+                                                                                          T24; PASS
 =====  ========  ==========  =============  ========  =========  ====  ========  =====  ======================
 
 P3 and T3 were run stage by stage with the flow's scripts at the commit given, the top's clock
@@ -244,10 +253,13 @@ Records:
 * ``t23_reset_crossing.rst``: the reset crossing change and its skew run; P8 built again and
   signed off on the new RTL; T23 from synthesis to its whole sign-off run, flat timing and
   targets.
+* ``t24_clean_build.rst``: the flow's defaults made those of T23, and T24, the top built by
+  them from an empty build folder, to its whole sign-off run, flat timing and targets.
 * ``t21_insert_slice.rst``: P8 built again on a new machine and signed off again; T21, the
   insert slice, and T22, the partial port's match registers, from synthesis.
 
-Pictures: ``gs_engine_t23_route.png`` is T23's final top (``make top-picture``).
+Pictures: ``gs_engine_t24_route.png`` is T24's final top (``make top-picture``), and
+``gs_engine_t23_route.png`` T23's.
 ``gs_engine_t19_route.png`` is T19's final top, drawn the same way. ``gs_engine_t17_route.png`` is T17's final top (``final.def``, with the partition's
 abstract). ``gs_engine_t14_grt.png`` is T14's top after global route, and ``gs_engine_route.png`` is T12's final top (``final.def``, with the partition's
 abstract), drawn by the same script. ``gs_bank_place.png`` and ``gs_engine_place.png`` are the globally routed databases

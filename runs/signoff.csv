@@ -23,16 +23,16 @@ gs_engine,bench_load_cycles,6626
 gs_engine,bench_pairs_per_cycle,2.836
 gs_engine,bench_partial_latency_cycles,7
 gs_engine,bench_tile_latency_cycles,6
-gs_engine,cell_area_um2,7674.81
+gs_engine,cell_area_um2,7697.55
 gs_engine,core_area_um2,120736
 gs_engine,die_area_um2,121268
 gs_engine,excepted_endpoints,484
 gs_engine,exceptions,13
-gs_engine,hold_slack_ns,-0.021624
+gs_engine,hold_slack_ns,-0.021761
 gs_engine,max_delays_ns,5.889
 gs_engine,period_ns,0.889
-gs_engine,power_mw,314.399
-gs_engine,setup_slack_ns,-0.040963
+gs_engine,power_mw,314.404
+gs_engine,setup_slack_ns,-0.052597
 gs_engine,synth_cells,39103
 gs_engine,timed_endpoints,39454
-gs_engine,wire_length_um,874717
+gs_engine,wire_length_um,874355

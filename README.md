@@ -9,7 +9,7 @@ crossbars and the tile assembler, and five SRAM macros. Four instances of the ha
 partition `gs_bank` (`u_bank0` to `u_bank3`) each hold one feature bank with its
 write-combining buffer, scatter-add and nine SRAM macros, 41 macros in all.
 
-![Routed top of run T23: the hash table and rulebook memories on the west, the four partitions in a row as outlines, the top's own cells (green) and signal wires by layer in the north and south bands](runs/gs_engine_t23_route.png)
+![Routed top of run T24: the hash table and rulebook memories on the west, the four partitions in a row as outlines, the top's own cells (green) and signal wires by layer in the north and south bands](runs/gs_engine_t24_route.png)
 
 ![Routed partition of run P5: accumulator columns west and east, the input-row memory below the north edge](runs/gs_bank_route.png)
 
@@ -19,62 +19,62 @@ rounds on the routed database, the last of which swaps the threshold voltage of 
 keeps every wire. Built again by `make` from the committed files, every stage with its earlier
 figures, its whole sign-off run on the present RTL gives `SIGNOFF PASS gs_bank` (28 checks,
 setup +4.9 ps, hold +0.1 ps, port skew 43.5 ps, IR drop 0.66%; `runs/t23_reset_crossing.rst`).
-The top's run T23, on the RTL of 0b56531 (each side of both crossings reset from a register
-of its own clock), is built from synthesis, detail-routed with no router violation and
-finished on P8's final views and GDS. Its whole sign-off run passes 21 checks, LVS and
-gate-level simulation among them. Routing and clocks pass there too, and failed only on their
-stale pending rows, which are now removed. Crossings passes once the configuration names a
-register as synthesis merged it, and IR drop passes (1.94% and 1.65% against 2%); both results
-come from runs of those checks alone after the whole run. The run fails slack (setup -41.0 ps,
-hold -21.6 ps at FF: the partial port's match registers into the partitions, and its inputs
-into them), electrical (partition inputs over the views' 0.15 ns edge) and DRC (the top grid's
-M6 landings and M9 straps over the kit's maximum widths). Flat timing across both levels on
-T23 with P8 reads -18.3 ps setup at SS and -33.4 ps hold at FF. The top's closing round
-(`make top-close`) ran once on T23 and left setup at -49.3 ps after its route.
+The top's run T24, on the RTL of 0b56531 (each side of both crossings reset from a register
+of its own clock), is built by `make` with the flow's defaults from an empty build folder: it is
+placed, given its tree and detail-routed on P8's clock-stage views on seven threads, as T23 was,
+and finished on P8's final views and GDS (`runs/t24_clean_build.rst`). Its whole sign-off run
+passes 26 checks, clocks, IR drop (1.94% and 1.65% against 2%), LVS and gate-level simulation
+among them, and fails only on its pending rows: slack (setup -52.6 ps, hold -21.8 ps at FF: the
+partial port's match registers into the partitions, and its inputs into them), electrical
+(partition inputs over the views' 0.15 ns edge, and top cells over 0.32 ns) and DRC (the top
+grid's M6 landings and M9 straps over the kit's maximum widths). Flat timing across both levels
+on T24 with P8 reads -34.3 ps setup at SS and -37.1 ps hold at FF. The top's closing round
+(`make top-close`) ran once, on T23, and left setup at -49.3 ps after its route.
 The RTL is frozen (below), and `signoff/pending` lists what is open.
 
 ## Targets and measured results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sustained rate, workload tile | at least 2.5 pairs a cycle | 2.836 | testbench `+test=workload` and sign-off bench check, commit 0b56531 (both levels' whole runs on T23 and P8) |
+| sustained rate, workload tile | at least 2.5 pairs a cycle | 2.836 | testbench `+test=workload` and sign-off bench check, commit 0b56531 (both levels' whole runs on T24 and P8) |
 | tile request to tile | at most 11 cycles | 6 | `+test=latency`, same run |
 | partial to accumulator write | at most 9 cycles | 7 (6 for a lone partial) | `+test=latency`, same run |
-| coverage | 90% of lines and branches | 100% and 99.0% (partition), 99.3% and 97.8% (top) | sign-off coverage check, commit 0b56531 (whole runs on P8 and T23) |
-| mutants | 85% of 30 and 70% of 20 | 27/30 and 18/20 (partition), 28/30 and 19/20 (top) | sign-off mutants check, commit 0b56531 (whole runs on P8 and T23) |
+| coverage | 90% of lines and branches | 100% and 99.0% (partition), 99.3% and 97.8% (top) | sign-off coverage check, commit 0b56531 (whole runs on P8 and T24) |
+| mutants | 85% of 30 and 70% of 20 | 27/30 and 18/20 (partition), 28/30 and 19/20 (top) | sign-off mutants check, commit 0b56531 (whole runs on P8 and T24) |
 | partition cells | about 21,000 (42,000 planned in sign-off) | 20,771 after synthesis, 22,481 placed, 25,311 after the closing rounds | runs P4, P8 (sign-off, 3ab424c) |
-| top cells, own logic | about 18,000 in the statement, 39,000 in the corrected plan (doc/spec.rst, Cells); 36,000 in sign-off | 39,103 after synthesis, 42,819 placed, 48,987 routed (T23); 34,675 in sign-off's size check, buffers and ties aside | run T23 |
-| core clock, setup at SS | 889 ps, WNS not negative | partition +4.9 ps (P8 sign-off on 0b56531); top -41.0 ps (the match registers through the partial data select into `u_bank0`, 80 endpoints); flat -18.3 ps (the hash lane into the hash table's memory) | sign-off slack check on P8 and T23 (extracted); `make flat-timing` on both |
-| hold at FF | not negative | partition +1.4 ps at FF and +0.1 ps at SS (P8 sign-off); top -21.6 ps at FF, -17.6 ps at SS (`arr_part_index` into the match registers, 70 endpoints at FF); flat -33.4 ps at FF (-0.4 ps across the partition edges) | sign-off slack check on P8 and T23; `make flat-timing` |
+| top cells, own logic | about 18,000 in the statement, 39,000 in the corrected plan (doc/spec.rst, Cells); 36,000 in sign-off | 39,103 after synthesis, 42,819 placed, 49,218 routed (T24); 34,675 in sign-off's size check, buffers and ties aside | run T24 |
+| core clock, setup at SS | 889 ps, WNS not negative | partition +4.9 ps (P8 sign-off on 0b56531); top -52.6 ps (the match registers through the partial data select into `u_bank0`, 333 endpoints); flat -34.3 ps (the same registers into `u_bank0`'s write buffer) | sign-off slack check on P8 and T24 (extracted); `make flat-timing` on both |
+| hold at FF | not negative | partition +1.4 ps at FF and +0.1 ps at SS (P8 sign-off); top -21.8 ps at FF, -17.7 ps at SS (`arr_part_index` into the match registers, 93 endpoints at FF); flat -37.1 ps at FF (-1.2 ps across the partition edges) | sign-off slack check on P8 and T24; `make flat-timing` |
 | partition utilization | 54% | 53.7% at the floorplan, 59.1% routed | runs P6 and P8 (sign-off) |
 | channels between partitions | at most 12 um | 10.368 um | run T3 |
 | outline | 2:1, fixed at RTL freeze | die 492.48 x 246.24 um (121,268 um2), partitions 86.832 x 141.48 um | runs P3, T3 floorplans |
-| SLVT share | at most 28% per level | 12.7% (partition, P8), 3.9% (top, T23) | `make targets` on P8 and T23 |
-| skew at port registers | within 5% of the period of the mean | partition: 43.5 ps from the mean at SS in sign-off (limit 44.45 ps), 39.1 ps against the budget's reference in `make bank-targets`; top: 35.2 ps from the mean at SS and clock edge 45.1 ps at TT (sign-off's clocks check passes on T23); across both levels in the four contexts 96.3 ps at SS and 49.9 ps at FF (`make port-skew-levels`, fails) | sign-off clocks check on P8 and T23; `make targets` on T23 with P8 |
-| routing | no overflow, no DRC | partition: 0 router violations, sign-off's routing, DRC and LVS checks pass (P8); top: one gcell over at global route, 0 router violations after the detailed route, sign-off's routing and LVS checks pass, DRC fails (330 markers of two maximum-width rules in the top's grid) | sign-off runs on P8 and T23 |
+| SLVT share | at most 28% per level | 12.7% (partition, P8), 4.0% (top, T24) | `make targets` on P8 and T24 |
+| skew at port registers | within 5% of the period of the mean | partition: 43.5 ps from the mean at SS in sign-off (limit 44.45 ps), 39.1 ps against the budget's reference in `make bank-targets`; top: 36.6 ps from the mean at SS and clock edge 55.0 ps at TT against 60 ps (sign-off's clocks check passes on T24); across both levels in the four contexts 98.6 ps at SS and 52.3 ps at FF (`make port-skew-levels`, fails) | sign-off clocks check on P8 and T24; `make targets` on T24 with P8 |
+| routing | no overflow, no DRC | partition: 0 router violations, sign-off's routing, DRC and LVS checks pass (P8); top: one gcell over at global route, 0 router violations after the detailed route, sign-off's routing and LVS checks pass, DRC fails (328 markers of two maximum-width rules in the top's grid) | sign-off runs on P8 and T24 |
 | scan chains | eight a level, at most 1,200 flops | 8 x 604-605 (partition), 8 x at most 973 flops (top, T23), one lockup latch; the shift check passes on all 8 and 40 chains in both final netlists of P8 and T23 | `make targets`, `make scan-shift-final` on P8 and T23 |
-| static IR drop, DRC, LVS | 3% per rail shared 1.0/2.0%; no violation | partition: sign-off's IR (0.66%), DRC and LVS checks pass on P8, and the project's script reads 0.66% and 0.43% against its 1.0%; top: sign-off's IR check reads 1.94% (VDD) and 1.65% (VSS) against 2% with each partition at its own run's 67.32 mW, the project's script 1.74% and 1.58%, and the sums 2.40% and 2.01% against 3%; sign-off's DRC finds M6.W.2 (248) and M9.W.5 (82) on 250 of 1,250 windows; LVS passes | sign-off runs on P8 and T23 (power and IR in a run of their own); `make targets` on T23 with P8 |
+| static IR drop, DRC, LVS | 3% per rail shared 1.0/2.0%; no violation | partition: sign-off's IR (0.66%), DRC and LVS checks pass on P8, and the project's script reads 0.66% and 0.43% against its 1.0%; top: sign-off's IR check reads 1.94% (VDD) and 1.65% (VSS) against 2% with each partition at its own run's 67.32 mW, the project's script 1.74% and 1.58%, and the sums 2.40% and 2.01% against 3%; sign-off's DRC finds M6.W.2 (248) and M9.W.5 (80) on 250 of 1,250 windows; LVS passes | sign-off runs on P8 and T24; `make targets` on T24 with P8 |
 
 Figures that rest on the macros' typical-only timing views are estimates. The runs are
 described in `runs/`, and `runs/clock_tree.rst` gives the clock tree and hold work.
 
 The main open faults:
 
-- Top, slack: the partial port binds on both sides of its match registers. Setup -41.0 ps from
-  the match registers through the partial data select (a buffer with a fan-out of 51 and a
-  200 ps edge) into `u_bank0`; hold -21.6 ps at FF from `arr_part_index` into those registers
-  (T23 sign-off, `runs/t23_reset_crossing.rst`). The top's closing round (`make top-close`)
-  repaired setup to 0.0 ps ahead of its route, but after routing every net again it reads
-  -49.3 ps (-304.6 ps in all, against -735.5 ps before) and hold -20.6 ps; it was not taken to
-  a final layout.
-- Top, electrical: 78 pins at SS (91 at FF) over their edge limit, nearly all partition inputs
-  over the partition views' 0.15 ns; nothing repairs after the detailed route.
+- Top, slack: the partial port binds on both sides of its match registers. Setup -52.6 ps from
+  the match registers through the partial data select into `u_bank0` (333 endpoints); hold
+  -21.8 ps at FF from `arr_part_index` into those registers (T24 sign-off,
+  `runs/t24_clean_build.rst`; T23 read -41.0 ps and -21.6 ps). The top's closing round
+  (`make top-close`) on T23 repaired setup to 0.0 ps ahead of its route, but after routing every
+  net again it read -49.3 ps (-304.6 ps in all, against -735.5 ps before) and hold -20.6 ps; it
+  was not taken to a final layout.
+- Top, electrical: 14 pins at SS (20 at FF) over their edge limit: partition inputs over the
+  partition views' 0.15 ns, and top cells over 0.32 ns; nothing repairs after the detailed
+  route.
 - Top, DRC: the grid's M9 straps (4.4 um) break the kit's 2 um maximum width, and the partitions'
   via stacks, which fill the 1.7 um M8 straps, leave M6 landings taller than its 640 nm
   maximum. Mending them changes the grid and so the top's run from its power grid stage.
-- Across the levels: port registers stand up to 96.3 ps from the budgets' reference registers
-  at SS (`make port-skew-levels`), and 128 of 3,860 partition ports break their budget at SS in
-  T23's contexts (`make budgets-check`).
+- Across the levels: port registers stand up to 98.6 ps from the budgets' reference registers
+  at SS (`make port-skew-levels`), and 200 of 3,860 partition ports break their budget at SS in
+  T24's contexts (`make budgets-check`).
 
 The design assertions of both levels start only once their unit's reset copy has been sampled
 high at two edges in a row, and stay off while it is high or unknown, so they no longer fire from
@@ -92,6 +92,18 @@ Weaknesses found and not yet mended:
 - The top's closing round (`make top-close`) routes every net again, which moved T23's repaired
   setup from 0.0 ps to -49.3 ps; a round that keeps the wires, as the partition's last, has not
   been written for the top.
+- The top's layout does not repeat across builds. T24 was built from the same RTL, scripts,
+  constraints and partition views as T23, and its placement agrees, but from its clock stage on
+  its figures differ (final setup -52.6 ps against -41.0 ps, clock edge at TT 55.0 ps against
+  45.1 ps); the cause is not known. The partition repeats exactly. A clock item that passes by a
+  few picoseconds on one build can therefore fail on another (`runs/t24_clean_build.rst`).
+- A top built on the partition's final views with eight threads (the flow's defaults before
+  de1692f) failed sign-off's clock edge (89.7 ps at TT against 60 ps) and port skew (49.7 ps at
+  SS against 44.45 ps), as reported against 2ee1855. That build was not made here, its clock
+  misses were not traced, and nothing in the flow repairs a clock edge on the top after its
+  tree stage except the closing round.
+- `make -j` can run the top's detailed route (about 31 GB) beside the partition's closing
+  rounds; on 48 GB this ran out of memory once (T24). A serial `make signoff` does not.
 - The top's sign-off reads the partition's run under `build/signoff/gs_bank`: started while that
   run was being written, its levels and power checks found no partition run and counted the
   partitions at their Liberty power only (T23; both run again alone afterwards).
