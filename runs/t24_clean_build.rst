@@ -30,9 +30,10 @@ at a time and does not meet this.
 The partition
 -------------
 
-Every partition stage repeated P8's figures: 25,311 cells after the closing rounds, 8_fix
--3.9 / -15.8 ps with hold 0.0, port registers at SS worst +43.5 ps. Its whole sign-off run
-(``signoff run signoff/gs_bank.toml -j 4``) gives ``SIGNOFF PASS gs_bank``: 29 checks passed, the
+The partition's stages gave P8's recorded figures wherever the records hold them: 25,311 cells
+after the closing rounds, 8_fix -3.9 / -15.8 ps with hold 0.0, port registers at SS worst
++43.5 ps. Its whole sign-off run (``signoff run signoff/gs_bank.toml -j 4``, beside the top's
+detailed route) gives ``SIGNOFF PASS gs_bank``: 29 checks passed, the
 record check among them with every figure within its bound.
 
 T24 against T23
@@ -53,7 +54,7 @@ final (P8's views)     -52.6 / -3,817.4, -15.5; 49,218       -41.0 / -851.1, -14
                        cells, 4.0% SLVT                      3.9% SLVT
 =====================  ====================================  ====================================
 
-The partition, built by the same runner, repeats exactly; the top does not, from its clock
+The partition, built by the same runner, repeats its recorded figures; the top does not, from its clock
 stage on. The cause was not found. Placement agrees in its cell count and slack, and the
 flow's scripts, constraints, RTL and the partition's clock-stage views are the same as T23's.
 The top's layout is therefore not repeatable across machines, and its slack moves by about

@@ -95,7 +95,7 @@ Weaknesses found and not yet mended:
 - The top's layout does not repeat across builds. T24 was built from the same RTL, scripts,
   constraints and partition views as T23, and its placement agrees, but from its clock stage on
   its figures differ (final setup -52.6 ps against -41.0 ps, clock edge at TT 55.0 ps against
-  45.1 ps); the cause is not known. The partition repeats exactly. A clock item that passes by a
+  45.1 ps); the cause is not known. The partition repeats its recorded figures. A clock item that passes by a
   few picoseconds on one build can therefore fail on another (`runs/t24_clean_build.rst`).
 - A top built on the partition's final views with eight threads (the flow's defaults before
   de1692f) failed sign-off's clock edge (89.7 ps at TT against 60 ps) and port skew (49.7 ps at
