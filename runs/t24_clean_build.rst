@@ -39,7 +39,7 @@ record check among them with every figure within its bound.
 T24 against T23
 ---------------
 
-The top's inputs are the same as T23's, stage for stage, but its figures are not:
+The top's scripts, constraints and RTL are T23's, but its figures are not:
 
 =====================  ====================================  ====================================
 stage                  T24 (setup / TNS in ps, hold in ps)   T23
@@ -56,7 +56,9 @@ final (P8's views)     -52.6 / -3,817.4, -15.5; 49,218       -41.0 / -851.1, -14
 
 The partition, built by the same runner, repeats its recorded figures; the top does not, from its clock
 stage on. The cause was not found. Placement agrees in its cell count and slack, and the
-flow's scripts, constraints, RTL and the partition's clock-stage views are the same as T23's.
+flow's scripts, constraints and RTL are T23's; the partition's clock-stage views come from a
+partition build that gave P8's figures, but they were not compared file by file with T23's,
+which are gone with that machine.
 The top's layout is therefore not repeatable across machines, and its slack moves by about
 12 ps between builds; this is listed in the README.
 

@@ -92,8 +92,8 @@ Weaknesses found and not yet mended:
 - The top's closing round (`make top-close`) routes every net again, which moved T23's repaired
   setup from 0.0 ps to -49.3 ps; a round that keeps the wires, as the partition's last, has not
   been written for the top.
-- The top's layout does not repeat across builds. T24 was built from the same RTL, scripts,
-  constraints and partition views as T23, and its placement agrees, but from its clock stage on
+- The top's layout does not repeat across builds. T24 was built from the same RTL, scripts
+  and constraints as T23, on a partition built again to P8's figures, and its placement agrees, but from its clock stage on
   its figures differ (final setup -52.6 ps against -41.0 ps, clock edge at TT 55.0 ps against
   45.1 ps); the cause is not known. The partition repeats its recorded figures. A clock item that passes by a
   few picoseconds on one build can therefore fail on another (`runs/t24_clean_build.rst`).
